@@ -11,10 +11,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 TILE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/dpa_tile/config.mk WORK_HOME=$(CURDIR)/build/dpa_tile
-TILE_RESULTS = build/dpa_tile/results/asap7/dpa_tile/base
+TILE_BASE = build/dpa_tile/results/asap7/dpa_tile/base
+
+# The hand-off comes from the hold ECO, a flow variant of its own on top of the routed base
+TILE_ECO_FLOW = $(TILE_FLOW) FLOW_VARIANT=eco
+TILE_RESULTS = build/dpa_tile/results/asap7/dpa_tile/eco
 
 .PHONY: all dpa_tile-synth dpa_tile-floorplan dpa_tile-place dpa_tile-cts dpa_tile-route dpa_tile-finish \
-        dpa_tile-views dpa_tile-signoff ci-flow
+        dpa_tile-eco dpa_tile-views dpa_tile-signoff ci-flow
 all: dpa_tile-place
 
 # Tile stages, each restartable from the database the stage before it saved
@@ -29,31 +33,51 @@ dpa_tile-cts:
 dpa_tile-route:
 	$(TILE_FLOW) route
 
-# The finished tile: fill, GDS, extraction, then the bit slices and the clock tree on the routed layout
+# The bit slices and the clock tree on a routed layout, given the flow of its variant
+define routed_checks
+	$(1) run CHECK_ODB=6_final.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan_final
+	$(1) run CHECK_ODB=6_final.odb RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=check_clock \
+	  CHECK_PARASITICS=6_final.spef CHECK_SDC=$(CURDIR)/constraints/dpa_tile/func.sdc CORNERS=slow
+endef
+
+# The finished tile: fill, GDS, extraction and the checks
 dpa_tile-finish:
 	$(TILE_FLOW) finish
-	$(TILE_FLOW) run CHECK_ODB=6_final.odb RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_floorplan_final
-	$(TILE_FLOW) run CHECK_ODB=6_final.odb RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=check_clock \
-	  CHECK_PARASITICS=6_final.spef CHECK_SDC=$(CURDIR)/constraints/dpa_tile/func.sdc CORNERS=slow
+	$(call routed_checks,$(TILE_FLOW))
+
+# Hold ECO on the routed base: repair, legalize and route again in one session, then the flow's own
+# extraction, report and GDS, and the checks once more
+$(TILE_RESULTS)/6_1_fill.odb: $(TILE_BASE)/6_final.odb $(TILE_BASE)/6_final.spef $(TILE_BASE)/6_final.sdc \
+                              flow/dpa_tile/eco.tcl
+	$(TILE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dpa_tile/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_BASE=$(CURDIR)/$(TILE_BASE)
+
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/6_1_fill.odb
+	cp $(TILE_RESULTS)/6_1_fill.sdc $(TILE_RESULTS)/6_final.sdc
+	$(TILE_ECO_FLOW) do-6_report do-gds
+
+dpa_tile-eco:
+	$(TILE_FLOW) finish
+	$(MAKE) --no-print-directory $(TILE_RESULTS)/6_final.odb
+	$(call routed_checks,$(TILE_ECO_FLOW))
 
 # Hand-off views for the top: the abstract, and each corner's timing model from a session of its own
 TILE_VIEWS = build/dpa_tile/views
 VIEW_CORNER_ss = slow
 VIEW_CORNER_tt = typical
 VIEW_CORNER_ff = fast
-dpa_tile-views:
-	$(TILE_FLOW) finish
+dpa_tile-views: dpa_tile-eco
 	$(MAKE) --no-print-directory $(TILE_VIEWS)/dpa_tile_ss.lib $(TILE_VIEWS)/dpa_tile_tt.lib $(TILE_VIEWS)/dpa_tile_ff.lib
 
 $(TILE_VIEWS)/dpa_tile_%.lib: $(TILE_RESULTS)/6_final.odb flow/dpa_tile/views.tcl constraints/dpa_tile/views.sdc \
                               constraints/dpa_tile/func.sdc
-	$(TILE_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dpa_tile/views.tcl RUN_LOG_NAME_STEM=views_$* \
+	$(TILE_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/dpa_tile/views.tcl RUN_LOG_NAME_STEM=views_$* \
 	  CORNERS=$(VIEW_CORNER_$*) VIEW_NAME=$* VIEWS_DIR=$(CURDIR)/$(TILE_VIEWS) \
 	  VIEWS_SDC=$(CURDIR)/constraints/dpa_tile/views.sdc
 
 # Sign-off of the finished tile
-dpa_tile-signoff: dpa_tile-finish
+dpa_tile-signoff: dpa_tile-eco
 	signoff run signoff/dpa_tile.toml -j $(THREADS) --out build/dpa_tile/signoff
 
 # Any other stage or target of the flow, for example dpa_tile-clean_place or dpa_tile-do-floorplan
@@ -68,10 +92,16 @@ ci-flow: dpa_tile-place
 	$(TILE_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_shift \
 	  CHECK_MODE=shift CHECK_SDC=$(CURDIR)/constraints/dpa_tile/shift.sdc
 	$(TILE_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
-	signoff run signoff/dpa_tile.toml -j $(THREADS) --early $(TILE_RESULTS)/3_place.odb --out build/dpa_tile/early
+	signoff run signoff/dpa_tile.toml -j $(THREADS) --early $(TILE_BASE)/3_place.odb --out build/dpa_tile/early
 
 -include flow/mirid_dpa/top.mk
 -include tests/tests.mk
+
+# Both levels from the sources to GDS, the sign-off command on each with --record, and the
+# project's own checks; about three hours on 15 cores
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
 
 # The README's test command: every CI step, with a summary line
 .PHONY: ci

@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 work=build/scan_shift
-tile_netlist=build/dpa_tile/results/asap7/dpa_tile/base/6_final.v
+tile_netlist=build/dpa_tile/results/asap7/dpa_tile/eco/6_final.v
 top_netlist=
 while getopts "w:t:T:" option; do
   case $option in

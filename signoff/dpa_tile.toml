@@ -12,11 +12,11 @@ name = "fakeram_256x64"
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
 
-# Implementation
+# Implementation: the layout is the hold ECO's, the flow variant eco on top of the routed base
 [files]
 synth = "build/dpa_tile/results/asap7/dpa_tile/base/1_2_yosys.v"
-odb = "build/dpa_tile/results/asap7/dpa_tile/base/6_final.odb"
-gds = "build/dpa_tile/results/asap7/dpa_tile/base/6_final.gds"
+odb = "build/dpa_tile/results/asap7/dpa_tile/eco/6_final.odb"
+gds = "build/dpa_tile/results/asap7/dpa_tile/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,138 @@
+# dpa_tile hold ECO on the routed database of the base variant
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set base $::env(ECO_BASE)
+set block_start [clock seconds]
+
+log_cmd read_db $base/6_final.odb
+read_sdc $base/6_final.sdc
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Extracted parasitics
+# ASAP7 has a single set of extraction rules, so the flow's 6_final.spef serves the slow and the fast
+# corner alike. It is the same extraction that sign-off makes of this layout.
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $base/6_final.spef
+}
+
+proc report_corners {label} {
+  set slacks {}
+  foreach corner $::env(CORNERS) {
+    set setup [sta::worst_slack -max -scene $corner]
+    set hold [sta::worst_slack -min -scene $corner]
+    utl::info FLW 961 [format "%s, %s corner: setup %.2f ps, hold %.2f ps" $label $corner $setup $hold]
+    dict set slacks $corner [list $setup $hold]
+  }
+  return $slacks
+}
+report_corners "routed"
+
+# Hold repair
+log_cmd remove_fillers
+log_cmd global_route -start_incremental
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# We want 5 ps of hold at the fast corner after extraction and repair to 6, because the nets that
+# the repair makes are timed on estimates until then. An aim of 7 ps reached 583 endpoints instead of
+# 253 and more than twice the area, within 0.4 points of the utilization limit.
+set hold_margin 6.0
+log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Endpoints left by the repair (RSZ-0064) get a buffer of the slowest flavour in front of the pin.
+set leftovers [sta::find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max [expr {$hold_margin - 0.01}]]
+set count 0
+foreach path $leftovers {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [get_full_name [$path pin]]] \
+    -buffer_name eco_hold_$count -net_name eco_hold_${count}_net
+  incr count
+}
+utl::info FLW 962 "$count endpoints left by repair_timing got a delay buffer."
+
+# Legalize the new and resized cells alone
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved
+set changed {}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  if {![dict exists $masters $name]} {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+utl::info FLW 963 "$added cells added, [dict size $changed] nets to route again."
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# Routing
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+file delete $::env(REPORTS_DIR)/eco_route_drc.rpt
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 964 "Nets are left unrouted after the ECO."
+}
+set report [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+set violations [llength [lsearch -all [split [read $report] \n] "violation type*"]]
+close $report
+utl::info FLW 965 "$violations routing violations after the ECO."
+if {$violations > 0} {
+  utl::error FLW 966 "The ECO's detailed routing left $violations violations."
+}
+
+# Filler, decap and supplies
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Timing on the new extraction
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
+}
+set slacks [report_corners "after the ECO"]
+utl::info FLW 967 "ECO stage took [expr {[clock seconds] - $block_start}] s."
+
+# The stage stops short of its aim rather than hand a tile on: sign-off's 5 ps of hold at the fast
+# corner, and setup at the slow one no lower than 60 ps.
+if {[lindex [dict get $slacks fast] 1] < 5.0 || [lindex [dict get $slacks slow] 0] < 60.0} {
+  file delete $::env(RESULTS_DIR)/6_1_fill.odb
+  utl::error FLW 968 "The ECO missed its aim: [dict get $slacks fast] ps fast, [dict get $slacks slow] ps slow."
+}
