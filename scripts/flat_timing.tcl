@@ -32,8 +32,10 @@ proc finish {} {
 
 # Netlist and parasitics of a level
 # A sign-off run's own extraction is taken when that run finished on the database the flow holds now.
+# The tile's hand-off is its hold ECO variant.
 proc level_files {level corner} {
-  set results build/$level/results/asap7/$level/base
+  set variant [dict get {dpa_tile eco mirid_dpa base} $level]
+  set results build/$level/results/asap7/$level/$variant
   set chosen [list [file join $results 6_final.v] [file join $results 6_final.spef] "flow extraction"]
   set newest 0
   foreach run [glob -nocomplain -type d build/$level/signoff*] {
@@ -171,8 +173,37 @@ check [expr {![llength $unannotated]}] \
   "parasitics: [llength $unannotated] drivers or loads without parasitics [lrange $unannotated 0 4]"
 
 # Constraints
+# Port budgets count from the mean clock arrival at the top's own registers, as in the top's sign-off,
+# where each tile is a block whose registers take no part in the mean. Flat, the 39,352 tile registers
+# would outweigh the top's 1,696 and move the reference by some 28 ps, which judges the ports against
+# another contract. While the SDC is read, the registers inside the tiles are left out of all_registers.
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  set found [::sta::all_registers_flat {*}$args]
+  if {!$::flat_top_reference} {
+    return $found
+  }
+  set prefixes [lmap tile $::linked {string cat $tile /}]
+  set kept {}
+  foreach object $found {
+    set name [get_full_name $object]
+    set inside 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend kept $object
+    }
+  }
+  return $kept
+}
 set ::clock_tree_built 1
+set ::flat_top_reference 1
 read_sdc $sdc
+set ::flat_top_reference 0
 set_propagated_clock [all_clocks]
 foreach key [array names ::clock_arrival::chosen] {
   note "port budgets count from [regsub {^[^,]*,} $key {}], the register nearest the mean clock arrival"

@@ -13,8 +13,9 @@ name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
 
 [vars]
-tile_results = "build/dpa_tile/results/asap7/dpa_tile/base"
+tile_results = "build/dpa_tile/results/asap7/dpa_tile/eco"
 tile_views = "build/dpa_tile/views"
+tile_signoff = "build/dpa_tile/signoff"
 top_results = "build/mirid_dpa/results/asap7/mirid_dpa/base"
 
 [files]
@@ -28,6 +29,7 @@ name = "dpa_tile"
 lef = "$tile_views/dpa_tile.lef"
 gds = "$tile_results/6_final.gds"
 lib = { slow = "$tile_views/dpa_tile_ss.lib", typical = "$tile_views/dpa_tile_tt.lib", fast = "$tile_views/dpa_tile_ff.lib" }
+report = "$tile_signoff/report.json"
 
 [[mode]]
 name = "func"
@@ -70,69 +72,74 @@ ports = ["scan_in[8]", "scan_in[9]", "scan_out[8]", "scan_out[9]"]
 stage = "layout"
 reason = "scan flops and the strip's two chains are added by the flow"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axis_act_tlast", "s_axis_wgt_tlast"]
+reason = "K frames both input streams and tlast is ignored on them, as the interface specification states under Stream framing"
+
 # Feed points of the supply bumps, written by flow/mirid_dpa/bumps.tcl from the floorplan database.
 [power]
 sources.VDD = [
-  ["M9", 17.560, 23.970], ["M9", 17.560, 29.970], ["M9", 17.560, 35.970],
-  ["M9", 82.360, 23.970], ["M9", 82.360, 29.970], ["M9", 82.360, 35.970],
-  ["M9", 147.160, 23.970], ["M9", 147.160, 29.970], ["M9", 147.160, 35.970],
-  ["M9", 49.960, 56.370], ["M9", 49.960, 62.370], ["M9", 49.960, 68.370],
-  ["M9", 114.760, 56.370], ["M9", 114.760, 62.370], ["M9", 114.760, 68.370],
-  ["M9", 17.560, 88.770], ["M9", 17.560, 94.770], ["M9", 17.560, 100.770],
-  ["M9", 82.360, 88.770], ["M9", 82.360, 94.770], ["M9", 82.360, 100.770],
-  ["M9", 147.160, 88.770], ["M9", 147.160, 94.770], ["M9", 147.160, 100.770],
-  ["M9", 49.960, 121.170], ["M9", 49.960, 127.170], ["M9", 49.960, 133.170],
-  ["M9", 114.760, 121.170], ["M9", 114.760, 127.170], ["M9", 114.760, 133.170],
-  ["M9", 17.560, 153.570], ["M9", 17.560, 159.570], ["M9", 17.560, 165.570],
-  ["M9", 82.360, 153.570], ["M9", 82.360, 159.570], ["M9", 82.360, 165.570],
-  ["M9", 147.160, 153.570], ["M9", 147.160, 159.570], ["M9", 147.160, 165.570],
-  ["M9", 49.960, 185.970], ["M9", 49.960, 191.970], ["M9", 49.960, 197.970],
-  ["M9", 114.760, 185.970], ["M9", 114.760, 191.970], ["M9", 114.760, 197.970],
-  ["M9", 17.560, 218.370], ["M9", 17.560, 224.370], ["M9", 17.560, 230.370],
-  ["M9", 82.360, 218.370], ["M9", 82.360, 224.370], ["M9", 82.360, 230.370],
-  ["M9", 147.160, 218.370], ["M9", 147.160, 224.370], ["M9", 147.160, 230.370],
-  ["M9", 49.960, 250.770], ["M9", 49.960, 256.770], ["M9", 49.960, 262.770],
-  ["M9", 114.760, 250.770], ["M9", 114.760, 256.770], ["M9", 114.760, 262.770],
-  ["M9", 17.560, 283.170], ["M9", 17.560, 289.170], ["M9", 17.560, 295.170],
-  ["M9", 82.360, 283.170], ["M9", 82.360, 289.170], ["M9", 82.360, 295.170],
-  ["M9", 147.160, 283.170], ["M9", 147.160, 289.170], ["M9", 147.160, 295.170],
-  ["M9", 49.960, 315.570], ["M9", 49.960, 321.570], ["M9", 49.960, 327.570],
-  ["M9", 114.760, 315.570], ["M9", 114.760, 321.570], ["M9", 114.760, 327.570],
-  ["M9", 17.560, 347.970], ["M9", 17.560, 353.970], ["M9", 17.560, 359.970],
-  ["M9", 82.360, 347.970], ["M9", 82.360, 353.970], ["M9", 82.360, 359.970],
-  ["M9", 147.160, 347.970], ["M9", 147.160, 353.970], ["M9", 147.160, 359.970],
-  ["M9", 49.960, 380.370], ["M9", 49.960, 386.370], ["M9", 49.960, 392.370],
-  ["M9", 114.760, 380.370], ["M9", 114.760, 386.370], ["M9", 114.760, 392.370],
+  ["M9", 15.745, 23.970], ["M9", 15.745, 29.970], ["M9", 15.745, 35.970], ["M9", 26.545, 23.970], ["M9", 26.545, 29.970], ["M9", 26.545, 35.970],
+  ["M9", 80.545, 23.970], ["M9", 80.545, 29.970], ["M9", 80.545, 35.970], ["M9", 91.345, 23.970], ["M9", 91.345, 29.970], ["M9", 91.345, 35.970],
+  ["M9", 145.345, 23.970], ["M9", 145.345, 29.970], ["M9", 145.345, 35.970], ["M9", 156.145, 23.970], ["M9", 156.145, 29.970], ["M9", 156.145, 35.970],
+  ["M9", 48.145, 56.370], ["M9", 48.145, 62.370], ["M9", 48.145, 68.370], ["M9", 58.945, 56.370], ["M9", 58.945, 62.370], ["M9", 58.945, 68.370],
+  ["M9", 112.945, 56.370], ["M9", 112.945, 62.370], ["M9", 112.945, 68.370], ["M9", 123.745, 56.370], ["M9", 123.745, 62.370], ["M9", 123.745, 68.370],
+  ["M9", 15.745, 88.770], ["M9", 15.745, 94.770], ["M9", 15.745, 100.770], ["M9", 26.545, 88.770], ["M9", 26.545, 94.770], ["M9", 26.545, 100.770],
+  ["M9", 80.545, 88.770], ["M9", 80.545, 94.770], ["M9", 80.545, 100.770], ["M9", 91.345, 88.770], ["M9", 91.345, 94.770], ["M9", 91.345, 100.770],
+  ["M9", 145.345, 88.770], ["M9", 145.345, 94.770], ["M9", 145.345, 100.770], ["M9", 156.145, 88.770], ["M9", 156.145, 94.770], ["M9", 156.145, 100.770],
+  ["M9", 48.145, 121.170], ["M9", 48.145, 127.170], ["M9", 48.145, 133.170], ["M9", 58.945, 121.170], ["M9", 58.945, 127.170], ["M9", 58.945, 133.170],
+  ["M9", 112.945, 121.170], ["M9", 112.945, 127.170], ["M9", 112.945, 133.170], ["M9", 123.745, 121.170], ["M9", 123.745, 127.170], ["M9", 123.745, 133.170],
+  ["M9", 15.745, 153.570], ["M9", 15.745, 159.570], ["M9", 15.745, 165.570], ["M9", 26.545, 153.570], ["M9", 26.545, 159.570], ["M9", 26.545, 165.570],
+  ["M9", 80.545, 153.570], ["M9", 80.545, 159.570], ["M9", 80.545, 165.570], ["M9", 91.345, 153.570], ["M9", 91.345, 159.570], ["M9", 91.345, 165.570],
+  ["M9", 145.345, 153.570], ["M9", 145.345, 159.570], ["M9", 145.345, 165.570], ["M9", 156.145, 153.570], ["M9", 156.145, 159.570], ["M9", 156.145, 165.570],
+  ["M9", 48.145, 185.970], ["M9", 48.145, 191.970], ["M9", 48.145, 197.970], ["M9", 58.945, 185.970], ["M9", 58.945, 191.970], ["M9", 58.945, 197.970],
+  ["M9", 112.945, 185.970], ["M9", 112.945, 191.970], ["M9", 112.945, 197.970], ["M9", 123.745, 185.970], ["M9", 123.745, 191.970], ["M9", 123.745, 197.970],
+  ["M9", 15.745, 218.370], ["M9", 15.745, 224.370], ["M9", 15.745, 230.370], ["M9", 26.545, 218.370], ["M9", 26.545, 224.370], ["M9", 26.545, 230.370],
+  ["M9", 80.545, 218.370], ["M9", 80.545, 224.370], ["M9", 80.545, 230.370], ["M9", 91.345, 218.370], ["M9", 91.345, 224.370], ["M9", 91.345, 230.370],
+  ["M9", 145.345, 218.370], ["M9", 145.345, 224.370], ["M9", 145.345, 230.370], ["M9", 156.145, 218.370], ["M9", 156.145, 224.370], ["M9", 156.145, 230.370],
+  ["M9", 48.145, 250.770], ["M9", 48.145, 256.770], ["M9", 48.145, 262.770], ["M9", 58.945, 250.770], ["M9", 58.945, 256.770], ["M9", 58.945, 262.770],
+  ["M9", 112.945, 250.770], ["M9", 112.945, 256.770], ["M9", 112.945, 262.770], ["M9", 123.745, 250.770], ["M9", 123.745, 256.770], ["M9", 123.745, 262.770],
+  ["M9", 15.745, 283.170], ["M9", 15.745, 289.170], ["M9", 15.745, 295.170], ["M9", 26.545, 283.170], ["M9", 26.545, 289.170], ["M9", 26.545, 295.170],
+  ["M9", 80.545, 283.170], ["M9", 80.545, 289.170], ["M9", 80.545, 295.170], ["M9", 91.345, 283.170], ["M9", 91.345, 289.170], ["M9", 91.345, 295.170],
+  ["M9", 145.345, 283.170], ["M9", 145.345, 289.170], ["M9", 145.345, 295.170], ["M9", 156.145, 283.170], ["M9", 156.145, 289.170], ["M9", 156.145, 295.170],
+  ["M9", 48.145, 315.570], ["M9", 48.145, 321.570], ["M9", 48.145, 327.570], ["M9", 58.945, 315.570], ["M9", 58.945, 321.570], ["M9", 58.945, 327.570],
+  ["M9", 112.945, 315.570], ["M9", 112.945, 321.570], ["M9", 112.945, 327.570], ["M9", 123.745, 315.570], ["M9", 123.745, 321.570], ["M9", 123.745, 327.570],
+  ["M9", 15.745, 347.970], ["M9", 15.745, 353.970], ["M9", 15.745, 359.970], ["M9", 26.545, 347.970], ["M9", 26.545, 353.970], ["M9", 26.545, 359.970],
+  ["M9", 80.545, 347.970], ["M9", 80.545, 353.970], ["M9", 80.545, 359.970], ["M9", 91.345, 347.970], ["M9", 91.345, 353.970], ["M9", 91.345, 359.970],
+  ["M9", 145.345, 347.970], ["M9", 145.345, 353.970], ["M9", 145.345, 359.970], ["M9", 156.145, 347.970], ["M9", 156.145, 353.970], ["M9", 156.145, 359.970],
+  ["M9", 48.145, 380.370], ["M9", 48.145, 386.370], ["M9", 48.145, 392.370], ["M9", 58.945, 380.370], ["M9", 58.945, 386.370], ["M9", 58.945, 392.370],
+  ["M9", 112.945, 380.370], ["M9", 112.945, 386.370], ["M9", 112.945, 392.370], ["M9", 123.745, 380.370], ["M9", 123.745, 386.370], ["M9", 123.745, 392.370],
 ]
 sources.VSS = [
-  ["M9", 47.360, 23.970], ["M9", 47.360, 29.970], ["M9", 47.360, 35.970], ["M9", 58.160, 23.970], ["M9", 58.160, 29.970], ["M9", 58.160, 35.970],
-  ["M9", 112.160, 23.970], ["M9", 112.160, 29.970], ["M9", 112.160, 35.970], ["M9", 122.960, 23.970], ["M9", 122.960, 29.970], ["M9", 122.960, 35.970],
-  ["M9", 14.960, 56.370], ["M9", 14.960, 62.370], ["M9", 14.960, 68.370], ["M9", 25.760, 56.370], ["M9", 25.760, 62.370], ["M9", 25.760, 68.370],
-  ["M9", 79.760, 56.370], ["M9", 79.760, 62.370], ["M9", 79.760, 68.370], ["M9", 90.560, 56.370], ["M9", 90.560, 62.370], ["M9", 90.560, 68.370],
-  ["M9", 144.560, 56.370], ["M9", 144.560, 62.370], ["M9", 144.560, 68.370], ["M9", 155.360, 56.370], ["M9", 155.360, 62.370], ["M9", 155.360, 68.370],
-  ["M9", 47.360, 88.770], ["M9", 47.360, 94.770], ["M9", 47.360, 100.770], ["M9", 58.160, 88.770], ["M9", 58.160, 94.770], ["M9", 58.160, 100.770],
-  ["M9", 112.160, 88.770], ["M9", 112.160, 94.770], ["M9", 112.160, 100.770], ["M9", 122.960, 88.770], ["M9", 122.960, 94.770], ["M9", 122.960, 100.770],
-  ["M9", 14.960, 121.170], ["M9", 14.960, 127.170], ["M9", 14.960, 133.170], ["M9", 25.760, 121.170], ["M9", 25.760, 127.170], ["M9", 25.760, 133.170],
-  ["M9", 79.760, 121.170], ["M9", 79.760, 127.170], ["M9", 79.760, 133.170], ["M9", 90.560, 121.170], ["M9", 90.560, 127.170], ["M9", 90.560, 133.170],
-  ["M9", 144.560, 121.170], ["M9", 144.560, 127.170], ["M9", 144.560, 133.170], ["M9", 155.360, 121.170], ["M9", 155.360, 127.170], ["M9", 155.360, 133.170],
-  ["M9", 47.360, 153.570], ["M9", 47.360, 159.570], ["M9", 47.360, 165.570], ["M9", 58.160, 153.570], ["M9", 58.160, 159.570], ["M9", 58.160, 165.570],
-  ["M9", 112.160, 153.570], ["M9", 112.160, 159.570], ["M9", 112.160, 165.570], ["M9", 122.960, 153.570], ["M9", 122.960, 159.570], ["M9", 122.960, 165.570],
-  ["M9", 14.960, 185.970], ["M9", 14.960, 191.970], ["M9", 14.960, 197.970], ["M9", 25.760, 185.970], ["M9", 25.760, 191.970], ["M9", 25.760, 197.970],
-  ["M9", 79.760, 185.970], ["M9", 79.760, 191.970], ["M9", 79.760, 197.970], ["M9", 90.560, 185.970], ["M9", 90.560, 191.970], ["M9", 90.560, 197.970],
-  ["M9", 144.560, 185.970], ["M9", 144.560, 191.970], ["M9", 144.560, 197.970], ["M9", 155.360, 185.970], ["M9", 155.360, 191.970], ["M9", 155.360, 197.970],
-  ["M9", 47.360, 218.370], ["M9", 47.360, 224.370], ["M9", 47.360, 230.370], ["M9", 58.160, 218.370], ["M9", 58.160, 224.370], ["M9", 58.160, 230.370],
-  ["M9", 112.160, 218.370], ["M9", 112.160, 224.370], ["M9", 112.160, 230.370], ["M9", 122.960, 218.370], ["M9", 122.960, 224.370], ["M9", 122.960, 230.370],
-  ["M9", 14.960, 250.770], ["M9", 14.960, 256.770], ["M9", 14.960, 262.770], ["M9", 25.760, 250.770], ["M9", 25.760, 256.770], ["M9", 25.760, 262.770],
-  ["M9", 79.760, 250.770], ["M9", 79.760, 256.770], ["M9", 79.760, 262.770], ["M9", 90.560, 250.770], ["M9", 90.560, 256.770], ["M9", 90.560, 262.770],
-  ["M9", 144.560, 250.770], ["M9", 144.560, 256.770], ["M9", 144.560, 262.770], ["M9", 155.360, 250.770], ["M9", 155.360, 256.770], ["M9", 155.360, 262.770],
-  ["M9", 47.360, 283.170], ["M9", 47.360, 289.170], ["M9", 47.360, 295.170], ["M9", 58.160, 283.170], ["M9", 58.160, 289.170], ["M9", 58.160, 295.170],
-  ["M9", 112.160, 283.170], ["M9", 112.160, 289.170], ["M9", 112.160, 295.170], ["M9", 122.960, 283.170], ["M9", 122.960, 289.170], ["M9", 122.960, 295.170],
-  ["M9", 14.960, 315.570], ["M9", 14.960, 321.570], ["M9", 14.960, 327.570], ["M9", 25.760, 315.570], ["M9", 25.760, 321.570], ["M9", 25.760, 327.570],
-  ["M9", 79.760, 315.570], ["M9", 79.760, 321.570], ["M9", 79.760, 327.570], ["M9", 90.560, 315.570], ["M9", 90.560, 321.570], ["M9", 90.560, 327.570],
-  ["M9", 144.560, 315.570], ["M9", 144.560, 321.570], ["M9", 144.560, 327.570], ["M9", 155.360, 315.570], ["M9", 155.360, 321.570], ["M9", 155.360, 327.570],
-  ["M9", 47.360, 347.970], ["M9", 47.360, 353.970], ["M9", 47.360, 359.970], ["M9", 58.160, 347.970], ["M9", 58.160, 353.970], ["M9", 58.160, 359.970],
-  ["M9", 112.160, 347.970], ["M9", 112.160, 353.970], ["M9", 112.160, 359.970], ["M9", 122.960, 347.970], ["M9", 122.960, 353.970], ["M9", 122.960, 359.970],
-  ["M9", 14.960, 380.370], ["M9", 14.960, 386.370], ["M9", 14.960, 392.370], ["M9", 25.760, 380.370], ["M9", 25.760, 386.370], ["M9", 25.760, 392.370],
-  ["M9", 79.760, 380.370], ["M9", 79.760, 386.370], ["M9", 79.760, 392.370], ["M9", 90.560, 380.370], ["M9", 90.560, 386.370], ["M9", 90.560, 392.370],
-  ["M9", 144.560, 380.370], ["M9", 144.560, 386.370], ["M9", 144.560, 392.370], ["M9", 155.360, 380.370], ["M9", 155.360, 386.370], ["M9", 155.360, 392.370],
+  ["M9", 45.545, 23.970], ["M9", 45.545, 29.970], ["M9", 45.545, 35.970], ["M9", 56.345, 23.970], ["M9", 56.345, 29.970], ["M9", 56.345, 35.970],
+  ["M9", 110.345, 23.970], ["M9", 110.345, 29.970], ["M9", 110.345, 35.970], ["M9", 121.145, 23.970], ["M9", 121.145, 29.970], ["M9", 121.145, 35.970],
+  ["M9", 13.145, 56.370], ["M9", 13.145, 62.370], ["M9", 13.145, 68.370], ["M9", 23.945, 56.370], ["M9", 23.945, 62.370], ["M9", 23.945, 68.370],
+  ["M9", 77.945, 56.370], ["M9", 77.945, 62.370], ["M9", 77.945, 68.370], ["M9", 88.745, 56.370], ["M9", 88.745, 62.370], ["M9", 88.745, 68.370],
+  ["M9", 142.745, 56.370], ["M9", 142.745, 62.370], ["M9", 142.745, 68.370], ["M9", 153.545, 56.370], ["M9", 153.545, 62.370], ["M9", 153.545, 68.370],
+  ["M9", 45.545, 88.770], ["M9", 45.545, 94.770], ["M9", 45.545, 100.770], ["M9", 56.345, 88.770], ["M9", 56.345, 94.770], ["M9", 56.345, 100.770],
+  ["M9", 110.345, 88.770], ["M9", 110.345, 94.770], ["M9", 110.345, 100.770], ["M9", 121.145, 88.770], ["M9", 121.145, 94.770], ["M9", 121.145, 100.770],
+  ["M9", 13.145, 121.170], ["M9", 13.145, 127.170], ["M9", 13.145, 133.170], ["M9", 23.945, 121.170], ["M9", 23.945, 127.170], ["M9", 23.945, 133.170],
+  ["M9", 77.945, 121.170], ["M9", 77.945, 127.170], ["M9", 77.945, 133.170], ["M9", 88.745, 121.170], ["M9", 88.745, 127.170], ["M9", 88.745, 133.170],
+  ["M9", 142.745, 121.170], ["M9", 142.745, 127.170], ["M9", 142.745, 133.170], ["M9", 153.545, 121.170], ["M9", 153.545, 127.170], ["M9", 153.545, 133.170],
+  ["M9", 45.545, 153.570], ["M9", 45.545, 159.570], ["M9", 45.545, 165.570], ["M9", 56.345, 153.570], ["M9", 56.345, 159.570], ["M9", 56.345, 165.570],
+  ["M9", 110.345, 153.570], ["M9", 110.345, 159.570], ["M9", 110.345, 165.570], ["M9", 121.145, 153.570], ["M9", 121.145, 159.570], ["M9", 121.145, 165.570],
+  ["M9", 13.145, 185.970], ["M9", 13.145, 191.970], ["M9", 13.145, 197.970], ["M9", 23.945, 185.970], ["M9", 23.945, 191.970], ["M9", 23.945, 197.970],
+  ["M9", 77.945, 185.970], ["M9", 77.945, 191.970], ["M9", 77.945, 197.970], ["M9", 88.745, 185.970], ["M9", 88.745, 191.970], ["M9", 88.745, 197.970],
+  ["M9", 142.745, 185.970], ["M9", 142.745, 191.970], ["M9", 142.745, 197.970], ["M9", 153.545, 185.970], ["M9", 153.545, 191.970], ["M9", 153.545, 197.970],
+  ["M9", 45.545, 218.370], ["M9", 45.545, 224.370], ["M9", 45.545, 230.370], ["M9", 56.345, 218.370], ["M9", 56.345, 224.370], ["M9", 56.345, 230.370],
+  ["M9", 110.345, 218.370], ["M9", 110.345, 224.370], ["M9", 110.345, 230.370], ["M9", 121.145, 218.370], ["M9", 121.145, 224.370], ["M9", 121.145, 230.370],
+  ["M9", 13.145, 250.770], ["M9", 13.145, 256.770], ["M9", 13.145, 262.770], ["M9", 23.945, 250.770], ["M9", 23.945, 256.770], ["M9", 23.945, 262.770],
+  ["M9", 77.945, 250.770], ["M9", 77.945, 256.770], ["M9", 77.945, 262.770], ["M9", 88.745, 250.770], ["M9", 88.745, 256.770], ["M9", 88.745, 262.770],
+  ["M9", 142.745, 250.770], ["M9", 142.745, 256.770], ["M9", 142.745, 262.770], ["M9", 153.545, 250.770], ["M9", 153.545, 256.770], ["M9", 153.545, 262.770],
+  ["M9", 45.545, 283.170], ["M9", 45.545, 289.170], ["M9", 45.545, 295.170], ["M9", 56.345, 283.170], ["M9", 56.345, 289.170], ["M9", 56.345, 295.170],
+  ["M9", 110.345, 283.170], ["M9", 110.345, 289.170], ["M9", 110.345, 295.170], ["M9", 121.145, 283.170], ["M9", 121.145, 289.170], ["M9", 121.145, 295.170],
+  ["M9", 13.145, 315.570], ["M9", 13.145, 321.570], ["M9", 13.145, 327.570], ["M9", 23.945, 315.570], ["M9", 23.945, 321.570], ["M9", 23.945, 327.570],
+  ["M9", 77.945, 315.570], ["M9", 77.945, 321.570], ["M9", 77.945, 327.570], ["M9", 88.745, 315.570], ["M9", 88.745, 321.570], ["M9", 88.745, 327.570],
+  ["M9", 142.745, 315.570], ["M9", 142.745, 321.570], ["M9", 142.745, 327.570], ["M9", 153.545, 315.570], ["M9", 153.545, 321.570], ["M9", 153.545, 327.570],
+  ["M9", 45.545, 347.970], ["M9", 45.545, 353.970], ["M9", 45.545, 359.970], ["M9", 56.345, 347.970], ["M9", 56.345, 353.970], ["M9", 56.345, 359.970],
+  ["M9", 110.345, 347.970], ["M9", 110.345, 353.970], ["M9", 110.345, 359.970], ["M9", 121.145, 347.970], ["M9", 121.145, 353.970], ["M9", 121.145, 359.970],
+  ["M9", 13.145, 380.370], ["M9", 13.145, 386.370], ["M9", 13.145, 392.370], ["M9", 23.945, 380.370], ["M9", 23.945, 386.370], ["M9", 23.945, 392.370],
+  ["M9", 77.945, 380.370], ["M9", 77.945, 386.370], ["M9", 77.945, 392.370], ["M9", 88.745, 380.370], ["M9", 88.745, 386.370], ["M9", 88.745, 392.370],
+  ["M9", 142.745, 380.370], ["M9", 142.745, 386.370], ["M9", 142.745, 392.370], ["M9", 153.545, 380.370], ["M9", 153.545, 386.370], ["M9", 153.545, 392.370],
 ]

@@ -225,9 +225,14 @@ proc h_tree {rows first last} {
 lassign [h_tree $rows 0 3] hub_input hub_y
 
 # Strip branch
-# It leaves the trunk at the array's center, beside the hub, and runs down the channel: past
-# the collector's band, then to the strip's root in the strip channel.
-set loads [list $strip_root]
+# It leaves the trunk at the array's center, beside the hub, and runs down the channel past
+# the collector's band to the strip's root. A repeater halfway splits the 200 um run. Unsplit,
+# its wire delay hardly shrank at the fast corner while the collector's delay buffers did, so
+# the collector's registers reached the result SRAM's inputs 57 ps early there (hold).
+lassign [pin_center $strip_root] root_x root_y
+set run [clock_buffer clock_strip_run $spine_master $::channel_x [expr {($hub_y + $root_y) / 2}]]
+move_pins [list $strip_root] [[$run findITerm Y] getNet]
+set loads [list [$run findITerm A]]
 if {[dict exists $band_inputs channel]} {
   lappend loads [dict get $band_inputs channel]
 }
@@ -359,8 +364,8 @@ unset_propagated_clock [all_clocks]
 # Spine wiring
 # The trunk, the H-tree above the rows and the run down to the strip take M7 in the channel
 # at twice the width and spacing. The kit's M7 is vertical, so the margin's horizontal run
-# is on M6, at twice the spacing only: a double-width M6 jog breaks the kit's rectangle-only
-# rule where it meets a via, and the router then left the whole spine on M3.
+# is on M6, at twice the spacing only. A double-width M6 jog breaks the kit's rectangle-only
+# rule where it meets a via, and the router then moved the trunk and the H-tree to M3.
 set_routing_layers -clock M6-M7
 set units [$tech getDbUnitsPerMicron]
 set m6 [$tech findLayer M6]
@@ -368,7 +373,7 @@ set m7 [$tech findLayer M7]
 create_ndr -name clock_spine \
   -width [list M7 [expr {2.0 * [$m7 getWidth] / $units}]] \
   -spacing [list M6 [expr {2.0 * [$m6 getSpacing] / $units}] M7 [expr {2.0 * [$m7 getSpacing] / $units}]]
-foreach name {clock_tap clock_trunk clock_rows0to3 clock_rows0to1 clock_rows2to3 clock_strip} {
+foreach name {clock_tap clock_trunk clock_rows0to3 clock_rows0to1 clock_rows2to3 clock_strip clock_strip_run} {
   assign_ndr -ndr clock_spine -net ${name}_net
 }
 

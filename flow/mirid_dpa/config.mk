@@ -82,9 +82,9 @@ export HOLD_SLACK_MARGIN = 12
 # Routing and finish
 # Every row is filled with the platform's filler and decap cells. Metal fill stays off, because the
 # kit's rules have no density limit and the platform gives density_fill no rule file. The tile's
-# GDS is merged in; the fakeram macros have none.
+# GDS, from its hold ECO, is merged in; the fakeram macros have none.
 export USE_FILL = 0
-TILE_GDS ?= $(PROJECT)/build/dpa_tile/results/asap7/dpa_tile/base/6_final.gds
+TILE_GDS ?= $(PROJECT)/build/dpa_tile/results/asap7/dpa_tile/eco/6_final.gds
 export ADDITIONAL_GDS = $(TILE_GDS)
 
 # Hooks share these

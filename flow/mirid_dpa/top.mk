@@ -2,13 +2,13 @@
 
 TOP_THREADS := 4
 TOP_WORK = $(CURDIR)/build/mirid_dpa
-TOP_RESULTS = build/mirid_dpa/results/asap7/mirid_dpa/base
+TOP_RESULTS = $(TOP_WORK)/results/asap7/mirid_dpa/base
 TILE_VIEWS ?= build/dpa_tile/views
 TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/mirid_dpa/config.mk \
            WORK_HOME=$(TOP_WORK) TILE_VIEWS=$(abspath $(TILE_VIEWS))
 
 .PHONY: mirid_dpa-synth mirid_dpa-floorplan mirid_dpa-place mirid_dpa-cts mirid_dpa-route mirid_dpa-finish \
-        mirid_dpa-signoff ci-top-early
+        mirid_dpa-signoff mirid_dpa-bumps mirid_dpa-check ci-top-early
 
 mirid_dpa-synth: $(TILE_VIEWS)/dpa_tile_ss.lib $(TILE_VIEWS)/dpa_tile_ff.lib
 	$(TOP_FLOW) synth
@@ -36,9 +36,23 @@ mirid_dpa-finish:
 	$(TOP_CLOCK_REPORT) CHECK_ODB=6_final.odb CHECK_PARASITICS=6_final.spef CHECK_REPORT=clock_latency.tsv \
 	  RUN_LOG_NAME_STEM=clock_report
 
-# A whole run takes hours at this level, most of it in drc.
+# On 4 cores drc takes about 36 minutes and everything else about 9.
 mirid_dpa-signoff: mirid_dpa-finish
 	signoff run signoff/mirid_dpa.toml -j $(TOP_THREADS) --out build/mirid_dpa/signoff
+
+# Supply bumps
+# The sign-off configuration lists the bumps' feed points, which bumps.tcl finds on the floorplan's
+# M9 straps. A new grid or outline moves them, and the list in signoff/mirid_dpa.toml must follow.
+mirid_dpa-bumps:
+	ODB_FILE=$(TOP_RESULTS)/2_floorplan.odb TOML_FILE=$(TOP_WORK)/bumps.toml \
+	  openroad -no_splash -no_init -threads 1 -exit flow/mirid_dpa/bumps.tcl > $(TOP_WORK)/bumps.log 2>&1
+	@sed -n '/^sources\.V[DS][DS] = \[/,/^\]/p' signoff/mirid_dpa.toml | cmp -s - $(TOP_WORK)/bumps.toml \
+	  || { echo "bumps: FAIL, the sources in signoff/mirid_dpa.toml differ from $(TOP_WORK)/bumps.toml"; exit 1; }
+	@echo "bumps: PASS"
+
+# Channels, tile orientation and the SLVT share of the finished top
+mirid_dpa-check:
+	CHECK_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_splash -no_init -threads 1 -exit scripts/check_top_floorplan.tcl
 
 # Outline
 # The die follows the tile's LEF size, so a new tile outline also discards the floorplan.
