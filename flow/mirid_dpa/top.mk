@@ -13,6 +13,7 @@ TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/mirid_d
 mirid_dpa-synth: $(TILE_VIEWS)/dpa_tile_ss.lib $(TILE_VIEWS)/dpa_tile_ff.lib
 	$(TOP_FLOW) synth
 
+# Every stage from the floorplan on needs the outline, which a clean build makes first.
 mirid_dpa-floorplan: $(TOP_WORK)/outline.mk
 	$(TOP_FLOW) floorplan
 
@@ -22,16 +23,16 @@ mirid_dpa-place: $(TOP_WORK)/outline.mk
 # The clock tree, then its latency on placement estimates
 TOP_CLOCK_REPORT = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mirid_dpa/clock_report.tcl CORNERS=slow \
                    CHECK_SDC=$(CURDIR)/constraints/mirid_dpa/func.sdc
-mirid_dpa-cts:
+mirid_dpa-cts: $(TOP_WORK)/outline.mk
 	$(TOP_FLOW) cts
 	$(TOP_CLOCK_REPORT) CHECK_ODB=4_cts.odb CHECK_PARASITICS=placement CHECK_REPORT=clock_latency_cts.tsv \
 	  RUN_LOG_NAME_STEM=clock_report_cts
 
-mirid_dpa-route:
+mirid_dpa-route: $(TOP_WORK)/outline.mk
 	$(TOP_FLOW) route
 
 # Fill, GDS and extraction, then the latency on the extracted layout
-mirid_dpa-finish:
+mirid_dpa-finish: $(TOP_WORK)/outline.mk
 	$(TOP_FLOW) finish
 	$(TOP_CLOCK_REPORT) CHECK_ODB=6_final.odb CHECK_PARASITICS=6_final.spef CHECK_REPORT=clock_latency.tsv \
 	  RUN_LOG_NAME_STEM=clock_report
