@@ -4,6 +4,10 @@ set -u
 cd "$(dirname "$0")/.."
 logs=build/signoff_logs
 mkdir -p "$logs"
+
+# Two runs in one build would share databases and this summary.
+exec 9> "$logs/lock"
+flock -n 9 || { echo "signoff: another run holds $logs/lock"; exit 1; }
 results=$logs/results
 : > "$results"
 
