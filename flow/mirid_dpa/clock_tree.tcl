@@ -9,6 +9,7 @@ set ::leaf_master [$db findMaster BUFx12_ASAP7_75t_L]
 set ::delay_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
 set ::leaf_size 32
+set ::leaf_span [expr {40 * [$tech getDbUnitsPerMicron]}]
 
 # A clock buffer centred on (x, y) in database units, driving a new net; the placer legalizes it later.
 # The net must not share the buffer's name: SPEF readers then take its nodes for pins of the buffer.
@@ -56,11 +57,10 @@ proc loads_of {pin} {
   return [lmap load [[$pin getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
 }
 
-# Sink clock pins halved along the longer side of their spread until no group has more than leaf_size.
+# Sink clock pins halved along the longer side of their spread until no group has more than
+# leaf_size pins or spreads over more than leaf_span of half-perimeter. By count alone, 32 of the
+# weight feeder's flops spread over 42 by 15 um had 63 ps of clock slew at TT, against 60 ps.
 proc leaf_groups {pins} {
-  if {[llength $pins] <= $::leaf_size} {
-    return [list $pins]
-  }
   set xs {}
   set ys {}
   foreach pin $pins {
@@ -68,7 +68,12 @@ proc leaf_groups {pins} {
     lappend xs $x
     lappend ys $y
   }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] == 1 || ([llength $pins] <= $::leaf_size && $width + $height <= $::leaf_span)} {
+    return [list $pins]
+  }
+  set axis [expr {$width > $height ? 0 : 1}]
   set sorted [lmap entry [lsort -integer -index 1 [lmap pin $pins {list $pin [lindex [pin_center $pin] $axis]}]] {lindex $entry 0}]
   set half [expr {[llength $sorted] / 2}]
   return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]]] [leaf_groups [lrange $sorted $half end]]]
