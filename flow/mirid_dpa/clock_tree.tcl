@@ -367,16 +367,16 @@ utl::info FLW 976 [format "Tile pins from %.1f to %.1f ps." [tcl::mathfunc::min 
 unset_propagated_clock [all_clocks]
 
 # Spine wiring
-# The trunk, the H-tree above the rows and the run down to the strip take M7 in the channel
-# at twice the width and spacing. The kit's M7 is vertical, so the margin's horizontal run
-# is on M6, at twice the spacing only. A double-width M6 jog breaks the kit's rectangle-only
-# rule where it meets a via, and the router then moved the trunk and the H-tree to M3.
+# The trunk, the H-tree above the rows and the run down to the strip take M7 in the channel,
+# and the margin's horizontal run M6, all at twice the spacing and the layer's own width.
+# Double width breaks the kit's rules at short pieces: on M6 the rectangle-only rule where a
+# jog meets a via (the router then moved the spine to M3), and on M7 the rule against an
+# even multiple of the minimum width (M7.W.3), which a 192 nm jog near the hub broke (top-10).
 set_routing_layers -clock M6-M7
 set units [$tech getDbUnitsPerMicron]
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
 create_ndr -name clock_spine \
-  -width [list M7 [expr {2.0 * [$m7 getWidth] / $units}]] \
   -spacing [list M6 [expr {2.0 * [$m6 getSpacing] / $units}] M7 [expr {2.0 * [$m7 getSpacing] / $units}]]
 foreach name {clock_tap clock_trunk clock_rows0to3 clock_rows0to1 clock_rows2to3 clock_strip clock_strip_run} {
   assign_ndr -ndr clock_spine -net ${name}_net
