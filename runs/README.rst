@@ -10,9 +10,11 @@ the global router's. tile-D to tile-F give the sign-off command's own
 figures with extracted parasitics and propagated clocks; their DRC count is
 of rules that stock blocks do not break. top-5 and top-6 give the project's
 own flat timing over both levels (``make flat-timing``) with each level's
-extraction. Records of the runs are beside this file. ``signoff.csv`` holds
-the tile's main figures as the sign-off command's ``--record`` wrote them
-from tile-F.
+extraction. tile-G, tile-H and top-7 to top-11 give the sign-off
+command's figures from its full runs. tile-H and top-9 to top-11 come from
+``make signoff`` on a clean clone. Records of the runs are beside this file.
+``signoff.csv`` holds the main figures of both levels as that command's
+``--record`` wrote them in tile-H and top-11.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +89,26 @@ from tile-F.
      - 0
      - 3,347
      - not recorded
+   * - tile-G
+     - ``dpa_tile``
+     - sign-off (hold ECO)
+     - +84.4
+     - 0
+     - +5.54
+     - 0
+     - 0
+     - 3,366
+     - 20,878
+   * - tile-H
+     - ``dpa_tile``
+     - sign-off (hold ECO, clean clone)
+     - +73.3
+     - 0
+     - +5.58
+     - 0
+     - 0
+     - 3,359
+     - 20,788
    * - top-1
      - ``mirid_dpa``
      - placement
@@ -147,6 +169,56 @@ from tile-F.
      - not run
      - not recorded
      - not recorded
+   * - top-7
+     - ``mirid_dpa``
+     - sign-off (routed)
+     - +13.4
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 1,279
+     - 9,312
+   * - top-8
+     - ``mirid_dpa``
+     - sign-off (routed)
+     - +11.2
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 1,280
+     - 9,301
+   * - top-9
+     - ``mirid_dpa``
+     - sign-off (clean clone)
+     - +21.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 1,251
+     - 8,955
+   * - top-10
+     - ``mirid_dpa``
+     - sign-off (clean clone)
+     - +32.5
+     - 0
+     - +4.1
+     - 0
+     - 2
+     - 1,275
+     - 9,257
+   * - top-11
+     - ``mirid_dpa``
+     - sign-off (clean clone)
+     - +32.0
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 1,277
+     - 9,277
 
 Tile cells include 1,674 taps at placement; sign-off runs count placed
 cells without taps and fill. Top cells are standard cells without the
@@ -163,3 +235,8 @@ Records:
   the full sign-off run
 - ``first_top_pass.rst``: top-5 and top-6, the top's clock tree and routing,
   flat timing and the clock over both levels
+- ``tile_hold_eco.rst``: tile-G, the hold ECO on the routed tile
+- ``first_signoff.rst``: top-7 and top-8, the top's first full sign-off runs,
+  the grid and bump fix for IR drop
+- ``signoff_rebuild.rst``: tile-H and top-9 to top-11, ``make signoff`` from
+  a clean clone
