@@ -96,12 +96,18 @@ ci-flow: dpa_tile-place
 
 -include flow/mirid_dpa/top.mk
 -include tests/tests.mk
+-include flow/handoff.mk
 
 # Both levels from the sources to GDS, the sign-off command on each with --record, and the
 # project's own checks; about three hours on 15 cores
 .PHONY: signoff
 signoff:
 	scripts/signoff.sh
+
+# The release bars at both levels, on the build that make signoff left
+.PHONY: release
+release:
+	scripts/signoff.sh release
 
 # The README's test command: every CI step, with a summary line
 .PHONY: ci

@@ -24,6 +24,8 @@ set top_layer M6
 set chains 4
 set slice_tolerance_um 1.5
 set slvt_limit_pct 25.0
+set s3_share_pct 80.0
+set s3_distance_um 8.0
 
 # Utilization, without the filler and decap cells of a routed tile
 set cell_area 0
@@ -292,6 +294,69 @@ puts [format "bit slices: %d bin flops, at most %.3f um from their sites" $count
 if {$count == 0} {
   fail "no bin flop sites in $::env(BITSLICE_SITES)"
 }
+
+# S3 cells in the bit slices
+# The cells come from the netlist (slices.tcl). The bars hold the synthesized S3 logic (the
+# registers, muxes and adder, named by Yosys with a leading underscore or a dollar sign). Buffers
+# that repair adds later go where the legalizer finds room, so they are reported without a bar.
+source $::env(PROJECT_FLOW)/dpa_tile/geometry.tcl
+source $::env(PROJECT_FLOW)/dpa_tile/slices.tcl
+set geometry [tile_geometry]
+set shares {}
+set worst {synthesized {0.0 ""} added {0.0 ""}}
+dict for {inst where} [slice_cells $block] {
+  lassign $where lane bit
+  set leaf [lindex [split [$inst getName] /] end]
+  set kind [expr {[string index $leaf 0] eq "_" || [string first "\$" $leaf] >= 0 ? "synthesized" : "added"}]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  lassign [slice_box $geometry $lane -1] west south east north
+  dict incr shares "$lane $kind total"
+  if {$x >= $west && $x <= $east && $y >= $south && $y <= $north} {
+    dict incr shares "$lane $kind inside"
+  }
+  if {$bit < 0} {
+    continue
+  }
+  lassign [slice_box $geometry $lane $bit] west south east north
+  set distance [expr {hypot(max(0, $west - $x, $x - $east), max(0, $south - $y, $y - $north)) / $units}]
+  dict incr shares "$kind cells"
+  if {$distance <= 1.0} {
+    dict incr shares "$kind near"
+  }
+  if {$distance > [lindex [dict get $worst $kind] 0]} {
+    dict set worst $kind [list $distance "[$inst getName] (lane $lane, bit $bit)"]
+  }
+}
+proc s3_share {lane kind} {
+  global shares
+  if {![dict exists $shares "$lane $kind total"]} {
+    return [list 0 100.0]
+  }
+  set inside [expr {[dict exists $shares "$lane $kind inside"] ? [dict get $shares "$lane $kind inside"] : 0}]
+  set total [dict get $shares "$lane $kind total"]
+  return [list $total [expr {100.0 * $inside / $total}]]
+}
+for {set lane 0} {$lane < [dict get $geometry lanes]} {incr lane} {
+  lassign [s3_share $lane synthesized] total share
+  lassign [s3_share $lane added] added added_share
+  puts [format "lane %d: %d synthesized S3 cells, %.1f%% inside its column; %d added by repair, %.1f%% inside" \
+    $lane $total $share $added $added_share]
+  if {$total == 0} {
+    fail "lane $lane has no S3 cells"
+  } elseif {$share < $s3_share_pct} {
+    fail [format "lane %d has %.1f%% of its S3 cells inside its column, under %.0f%%" $lane $share $s3_share_pct]
+  }
+}
+lassign [dict get $worst synthesized] distance cell
+puts [format "S3 bit cells: %.1f%% within 1 um of their slice, at most %.2f um (%s)" \
+  [expr {100.0 * [dict get $shares "synthesized near"] / [dict get $shares "synthesized cells"]}] $distance $cell]
+if {$distance > $s3_distance_um} {
+  fail [format "%s is %.2f um from its slice, over %.2f um" $cell $distance $s3_distance_um]
+}
+lassign [dict get $worst added] distance cell
+puts [format "buffers added on S3 paths: at most %.2f um from their slice (%s)" $distance $cell]
 
 # Threshold voltages
 set flavours {L 0 R 0 SL 0}

@@ -93,30 +93,6 @@ foreach {label file source} [list tile $tile_netlist $tile_source top $top_netli
     [clock format [file mtime $file] -format "%Y-%m-%d %H:%M:%S"]]
 }
 
-# Clock gates
-# OpenSTA passes no rising edge through a clock gate that is held open (scan_en high in shift), because
-# the condition on its falling arc disables the default arc. Each sequential library is read from a copy
-# without that condition, so the registers behind the gates stay timed.
-set patched_dir [file join $out_dir liberty]
-file mkdir $patched_dir
-set patched 0
-set libs [lmap lib $libs {
-  if {![string match *_SEQ_* [file tail $lib]]} {
-    set lib
-  } else {
-    set stream [open $lib]
-    set text [read $stream]
-    close $stream
-    incr patched [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-    set copy [file join $patched_dir [file tail $lib]]
-    set stream [open $copy w]
-    puts -nonewline $stream $text
-    close $stream
-    set copy
-  }
-}]
-note "clock gates: $patched arc conditions dropped in the sequential libraries"
-
 # Link
 foreach lib $libs {
   read_liberty $lib
@@ -248,6 +224,15 @@ set crossings [list \
   "reset into the tiles" [tile_pins rst_n] \
   "scan chains across the tiles" [concat [tile_pins scan_in*] [tile_pins scan_out*]] \
 ]
+
+# scan_en is free in shift mode only, and func.sdc holds it at 0. Held at 1, it would also stop the
+# clock at every clock gate in OpenSTA, and the clocks check above would fail.
+if {$mode eq "shift"} {
+  lappend crossings "scan enable from its port" [get_ports scan_en] "scan enable into the tiles" [tile_pins scan_en]
+} else {
+  note "scan enable: held at 0 in this mode, timed in shift mode"
+}
+
 foreach {label through} $crossings {
   set slacks {}
   set ends_named {}
@@ -275,6 +260,39 @@ foreach {label through} $crossings {
   }
   check [expr {$setup >= 0.0 && $hold >= 0.0}] [format "%s: setup %.1f ps, hold %.1f ps" $label $setup $hold]
   note [format "    setup %s to %s\n    hold %s to %s" {*}$ends_named]
+}
+
+# Every scan enable pin
+# Each scan flop's SE and each clock gate's test enable, in the tiles and in the strip, must lie in
+# the fan-out of scan_en and have a setup and a hold slack.
+if {$mode eq "shift"} {
+  set reached [dict create]
+  foreach pin [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {
+    dict set reached [get_full_name $pin] 1
+  }
+  set enables 0
+  set untimed {}
+  foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
+    set cell_type [get_property $cell ref_name]
+    if {![string match SDF* $cell_type] && ![string match ICG* $cell_type]} {
+      continue
+    }
+    incr enables
+    set name [get_full_name $cell]/SE
+    set timed [dict exists $reached $name]
+    foreach delay {max min} {
+      set slack [get_property [get_pins $name] slack_$delay]
+      if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        set timed 0
+      }
+    }
+    if {!$timed} {
+      lappend untimed $name
+    }
+  }
+  set timed [expr {$enables - [llength $untimed]}]
+  check [expr {$enables > 0 && $timed == $enables}] \
+    "scan enable: $timed of $enables SE and test enable pins timed from scan_en [lrange $untimed 0 4]"
 }
 note "paths: $paths_file"
 

@@ -9,6 +9,7 @@ mkdir -p "$logs"
 exec 9> "$logs/lock"
 flock -n 9 || { echo "signoff: another run holds $logs/lock"; exit 1; }
 results=$logs/results
+[ "${1:-}" = release ] && results=$logs/release
 : > "$results"
 
 step() {
@@ -37,6 +38,20 @@ signoff_pass() {
   tail -n 1 "$log" | grep -q '^SIGNOFF PASS'
 }
 
+# Release: the sign-off command's release bars, nothing open, on the build that a full run left.
+# The record is not written here, so both runs compare against runs/signoff.csv.
+if [ "${1:-}" = release ]; then
+  step tile-release signoff_pass build/signoff_logs/tile-release.out \
+    signoff/dpa_tile.toml --release -j 4 --out build/dpa_tile/release &
+  step top-release signoff_pass build/signoff_logs/top-release.out \
+    signoff/mirid_dpa.toml --release -j 8 --out build/mirid_dpa/release &
+  wait
+  failed=$(grep -c '^FAIL' "$results")
+  echo "release: $(grep -c '^PASS' "$results") passed, $failed failed"
+  [ "$failed" -eq 0 ]
+  exit
+fi
+
 # Tile
 step tile-layout make --no-print-directory dpa_tile-views
 
@@ -57,6 +72,7 @@ step scan-shift make --no-print-directory scan-shift
 step reset-x make --no-print-directory reset-x
 step flat-timing make --no-print-directory flat-timing
 step check-clock make --no-print-directory check-clock
+step handoff make --no-print-directory handoff
 
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")

@@ -28,3 +28,8 @@ name = ["clk_core"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline from RTL freeze: the core at 58% utilization of the first synthesis, 76.41 um square.
+[[goal]]
+figure = "die_area_um2"
+max = 5840

@@ -59,3 +59,9 @@ output_ns = [0.0, 0.470]
 [[goal]]
 figure = "bench_result_set_cycles"
 max = 406
+
+# Outline from RTL freeze: eight 76.41 um tiles at 58% utilization, a center channel within 12 um,
+# the SRAM strip and the clock entry, 169.29 x 416.34 um.
+[[goal]]
+figure = "die_area_um2"
+max = 70500

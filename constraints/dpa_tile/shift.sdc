@@ -11,9 +11,6 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Scan enable held high: this is the shift mode, and func.sdc times the other value.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 # The timing views are written without drivers, since write_timing_model would add the clock port's driver to every arc.
 if {![info exists ::timing_views]} {
@@ -38,6 +35,8 @@ set_output_delay {*}$outside -max 600 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data[*]}]
 
 # Reset and scan
+# scan_en is left free in this mode so that its tree to every SE pin and clock-gate test enable
+# is timed at the shift period. The D inputs and clock-gate enables are timed at 10 ns either way.
 set_input_delay {*}$outside -max 500 [get_ports {rst_n scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]

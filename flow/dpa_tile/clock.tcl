@@ -7,10 +7,10 @@ source $::env(TILE_SDC)
 # func.sdc holds scan_en at 0 again, so free it for the hold repair of the shift paths.
 unset_case_analysis [get_ports scan_en]
 
-# scan_en itself only changes between shift and capture, with a 10 ns shift cycle around it, and
-# sign-off holds it constant in both modes. Its paths are left out here so that repair does not
-# chase the clock gates' SE pins, which the tree reaches earlier than the flops.
-set_false_path -from [get_ports scan_en]
+# scan_en switches only between shift and capture, never within the 943 ps cycle that this repair
+# works to, so its setup is left out here. Hold does not depend on the period, so repair keeps the
+# SE pins that the tree clocks late above the hold margin too. The shift mode times both at 10 ns.
+set_false_path -setup -from [get_ports scan_en]
 
 # Repair and legalize
 estimate_parasitics -placement

@@ -47,7 +47,7 @@ export POST_PDN_TCL = $(PROJECT)/flow/dpa_tile/pins.tcl
 
 # Placement
 export PLACE_DENSITY = 0.66
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/dpa_tile/chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/dpa_tile/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/lib/connect.tcl
 
 # Clock tree
@@ -58,6 +58,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/dpa_tile/clock.tcl
 export TILE_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 5
+
+# Setup repair after the tree and after global routing works to 50 ps rather than 0. The bit
+# slices spread each lane's forward-select fan-out over its whole column, and repair to 0 left that
+# path at +32 ps once routed, under the 60 ps that the hold ECO keeps.
+export SETUP_SLACK_MARGIN = 50
 
 # Routing and finish
 # Every row is filled with the platform's filler and decap cells. Metal fill stays off, because the kit's
@@ -77,6 +82,6 @@ $(STAGES)/1_2_yosys.v: $(SYNTH_SCRIPT)
 $(STAGES)/1_synth.odb: $(POST_SYNTH_TCL) $(PROJECT)/flow/lib/scan.tcl
 $(STAGES)/2_3_floorplan_tapcell.odb: $(TAPCELL_TCL) $(POST_TAPCELL_TCL) $(PROJECT)/flow/dpa_tile/geometry.tcl
 $(STAGES)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL) $(PROJECT)/flow/lib/pins.tcl
-$(STAGES)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(STAGES)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(PROJECT)/flow/dpa_tile/slices.tcl $(PROJECT)/flow/dpa_tile/geometry.tcl
 $(STAGES)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(STAGES)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)

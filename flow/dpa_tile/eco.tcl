@@ -45,11 +45,18 @@ set hold_margin 6.0
 log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Endpoints left by the repair (RSZ-0064) get a buffer of the slowest flavour in front of the pin.
+# insert_buffer stops the session on a pin of a dont_touch net, so such a pin is only named here
+# and left to the closing check.
 set leftovers [sta::find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
   -endpoint_path_count 1 -slack_max [expr {$hold_margin - 0.01}]]
 set count 0
 foreach path $leftovers {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [get_full_name [$path pin]]] \
+  set pin [get_pins [get_full_name [$path pin]]]
+  if {[[sta::sta_to_db_net [get_nets -of_objects $pin]] isDoNotTouch]} {
+    utl::warn FLW 969 "[get_full_name $pin] is on a dont_touch net and gets no delay buffer."
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
     -buffer_name eco_hold_$count -net_name eco_hold_${count}_net
   incr count
 }
