@@ -96,6 +96,7 @@ ci-flow: dpa_tile-place
 
 -include flow/mirid_dpa/top.mk
 -include tests/tests.mk
+-include tests/eco/eco.mk
 -include flow/handoff.mk
 
 # Both levels from the sources to GDS, the sign-off command on each with --record, and the

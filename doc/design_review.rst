@@ -176,3 +176,71 @@ the same way.
      - The tile stretches its reset, so the bins load zero in a cycle in
        which operand, product and match are already zero.
      - ``reset`` (one-cycle pulse)
+
+Review of the signed-off layout
+-------------------------------
+
+A later review read the layouts that first passed sign-off (tile-H and
+top-11) against the specification. Nothing was run for the review itself.
+Its three findings and their fixes follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-14
+     - The bit-slice script fixed only the bin flops. The placer was free
+       to put the read mux, the forward mux and the adder anywhere, and no
+       check measured where they went. In tile-H the addend register of
+       bit 35 of lane 1 sat 33 um below its slice, and 10% to 20% of each
+       lane's S3 cells lay outside its column.
+     - minor
+     - The S3 cells are found from the netlist, each with its bit, and moved
+       into their slices after global placement. Setup repair works to
+       50 ps, because the slices stretch the forward-select fan-out.
+     - ``scripts/check_floorplan.tcl`` at placement and on the routed tile
+       (at least 80% of each lane's synthesized S3 cells in its column, no
+       bit cell over 8 um from its slice), seen to fail on the placement
+       of tile-H; ``runs/tile_bit_slices.rst``
+   * - DR-15
+     - Both sign-off modes held ``scan_en`` constant, and the flow cut its
+       paths for repair, so its tree was timed in no mode: 4,919 SE pins and
+       72 clock-gate test enables in each tile, and 1,691 and 23 in the
+       strip. A branch too slow for the step from shift to capture, or a
+       hold miss at an SE pin next to the tile's input buffer, would have
+       shown only on the tester.
+     - minor
+     - ``shift`` leaves ``scan_en`` free with the budget of the other scan
+       inputs (500 ps at the tile, 2 ns at the top), so setup and hold to
+       every SE pin and test enable are checked at every corner. The tile's
+       timing views are written with ``scan_en`` free, so the top sees its
+       setup and hold at each tile pin, and ``func`` still holds it at 0.
+       The tile flow cuts only the setup of ``scan_en``, since repair works
+       at 943 ps, where the pin never switches, and hold does not depend on
+       the period. The top flow cuts both, because the strip's late clock
+       leaves its SE pins tens of ps of hold.
+     - the sign-off command's timing in ``shift`` at both levels, and
+       ``make flat-timing`` in ``shift``, which fails unless every SE pin and
+       test enable is timed from ``scan_en``
+   * - DR-16
+     - The tile's hold ECO has a delay-buffer step for endpoints that
+       ``repair_timing`` leaves (RSZ-0064) and a closing check that deletes
+       the database below 5 ps of FF hold or 60 ps of SS setup. Neither had
+       run. With the net of the worst FF endpoint marked dont_touch, the
+       repair left that pin and ``insert_buffer`` refused it (RSZ-3017),
+       which ended the stage before routing and before the closing check.
+     - minor
+     - A leftover on a dont_touch net is named (FLW-0969) and left to the
+       closing check. The step still inserts without a setup check, and on
+       a miss deeper than its setup slack it took 37.26 ps of setup at the
+       planted D pin.
+     - ``make eco-stage-test``, two planted cases (runs/tile_eco_branches.rst).
+       ``dont_touch`` failed with RSZ-3017 before the fix and stops at
+       FLW-0968 after it. ``deep`` buffers 15 leftovers (13 scan hops rise
+       from +3.45 to +5.94 ps to +17.48 to +21.54 ps) and stops at FLW-0968
+       with -913.13 ps of FF hold and +49.54 ps of SS setup.

@@ -101,15 +101,16 @@ terms, take this path every cycle.
 
 Each bin has its own clock gate, which opens when a valid product selects the
 bin, when the reconstruction clears it, or during reset. The lane's other
-registers share one lane gate, which reset also opens. A tile has 64 bin gates
-and 4 lane gates. A reset writes zero by forcing the S3 operand and product
-registers to zero, so the zero passes through the adder and nothing is added
-behind it on the critical path. A clear works the same way through the
-forward register. The reconstruction first flushes it (one step with both
-adder inputs at zero), and then reads each bin into the operand register
-while S3 adds the zeroed forward register and the zeroed product into the
-bin just read. Every gate takes ``scan_en`` on its
-test-enable pin.
+registers share one lane gate, which reset also opens. The RTL gives a tile 64
+bin gates, 4 lane gates and one gate for the reconstruction unit, and
+synthesis adds three more inside the reconstruction unit, 72 in all. A reset
+writes zero by forcing the S3 operand and product registers to zero, so the
+zero passes through the adder and nothing is added behind it on the critical
+path. A clear works the same way through the forward register. The
+reconstruction first flushes it (one step with both adder inputs at zero), and
+then reads each bin into the operand register while S3 adds the zeroed forward
+register and the zeroed product into the bin just read. Every gate takes
+``scan_en`` on its test-enable pin.
 
 The tile registers ``rst_n`` once and stretches it, so its internal reset
 lasts at least two cycles. In the first reset cycle the operand, product and
@@ -162,9 +163,12 @@ Top
 
    * - unit
      - work
-   * - reset register
-     - registers ``rst_n`` twice. The first stage clears the input ``tready``
-       registers, the second resets the rest and drives the tiles' ``rst_n``.
+   * - reset registers
+     - register ``rst_n`` twice for the top's own logic. The input ``tready``
+       registers are held in reset from the first stage until the second
+       stage releases, and the rest of the logic by the second stage. A
+       third register, in parallel with the first stage, drives the tiles'
+       ``rst_n``, and each tile registers it once more.
    * - ingress, both streams
      - a register at the pins, then a two-entry skid buffer, so each input
        ``tready`` comes from a flop
@@ -362,7 +366,14 @@ face the center channel.
 
 Inside a tile the lanes are four bit-slice columns side by side. A column has
 58 slices, bit 0 to the south, and a slice holds that bit of all 16 bins, the
-forward mux and the adder's bit. S0 to S2 sit under the columns, so each
+forward mux and the adder's bit. ``flow/dpa_tile/bitslice.tcl`` places and
+fixes every bin flop on its site in the floorplan. After global placement,
+``flow/dpa_tile/global_place.tcl`` finds the rest of each lane's S3 logic in
+the netlist (the read mux, forward mux and adder, and the operand, forward and
+addend registers) and moves each cell into its bit's slice, or into the lane's
+column where it serves the whole lane. ``scripts/check_floorplan.tcl``
+measures the share of each lane's S3 cells inside its column and the distance
+of each bit's cells from their slice. S0 to S2 sit under the columns, so each
 lane's 16-bit weight field runs straight up from the south pins, and the
 reconstruction unit sits on the center-channel side. The weight bus pins are
 on M5 in bit order, at the same x on the south and north edges. ``scan_in`` is
@@ -385,13 +396,19 @@ The clock arrives from the accelerator's spine at the northeast corner, the
 far end from the strip. A trunk runs west along the north margin to the center
 channel, down the channel to the middle of the tile array, and from there an
 equal-length H-tree reaches the eight tile clock pins. Repeaters cannot sit
-inside the tiles, so the trunk uses reserved M7 tracks at double width and
-spacing in the north margin and the channel. The wire from the tap to each
-tile pin is about 88 um west, 176 um south to the array's middle, 135 um to
-the middle of an outer tile and 6 um across to its pin, about 405 um in all.
-A further branch runs down to the strip's SRAMs and registers. It is made
-longer than the tile branches by about a tile's own insertion delay, so that
-strip flops and tile flops are clocked together.
+inside the tiles, so the spine runs in the north margin and the channel on M6
+and M7 at double spacing. The run along the north margin takes M6, since M7 is
+vertical, and the trunk down the channel, the H-tree and the branch to the
+strip take M7. Both layers keep their own width. Double width breaks the kit's
+rules on short pieces: an M6 jog where it meets a via breaks the
+rectangle-only rule, and a double-width M7 jog beside the hub broke M7.W.3,
+which forbids a width that is an even multiple of the minimum. The wire from
+the tap to each tile pin is about 81 um west, 158 um south to the array's
+middle, 116 um through the H-tree to a row of tile pins and 6 um across to the
+pin, about 360 um in all (buffer positions in top-11). A further branch runs
+down to the strip's SRAMs and registers. It is made longer than the tile
+branches by about a tile's own insertion delay, so that strip flops and tile
+flops are clocked together.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +472,9 @@ levels add.
 The M5 stripes over the SRAMs have a pitch under the macros' 16.72 um width,
 so that every SRAM has a stripe of each net landing on its horizontal M4
 supply straps. The drop is computed with 5 mW for each 256x128 SRAM and 3 mW
-for each smaller one, 2 x 5 + 3 x 3 = 19 mW in the strip.
+for each smaller one, 2 x 5 + 3 x 3 = 19 mW in the strip. The sign-off
+command adds these figures to the power of the SRAMs' own Liberty models, so
+the analysed drop counts that power as well (``doc/integration.rst``, Power).
 
 Timing budgets
 --------------
@@ -491,22 +510,30 @@ outside delay and the setup uncertainty, counted as derated delay.
      - 425 ps
      - 490 ps
      - pin to the egress load enables, less setup
-   * - ``rst_n``, ``scan_en``, ``scan_in`` in
-     - 425 ps
-     - 490 ps
-     - pin to the first register
+   * - ``rst_n`` in
+     - 600 ps
+     - 315 ps
+     - pin to the reset registers beside it
+   * - ``scan_in`` in
+     - 100 ps
+     - 815 ps
+     - pin to the first chain flop
+   * - ``scan_en`` in
+     - 100 ps
+     -
+     - none, since ``func`` holds it at 0
    * - ``scan_out`` out
-     - 470 ps
-     - 445 ps
+     - 100 ps
+     - 815 ps
      - last chain flop to pin
 
 ``m_axis_res_tready`` takes the activation figure, the tightest input budget.
-The reset and scan ports take the stream figures so that the south edge is
-constrained alike. ``scan_en`` is a constant in ``func`` and is timed only in
-``shift``, where the 10 ns period leaves ample room. The column chains end at
-the north edge of the top tiles, so ``scan_out`` of those chains has the
-longest route of any port, about 450 um back to the south edge, and it must
-fit the 445 ps in ``func``.
+``rst_n`` lands in reset registers beside its pin, so the accelerator's reset
+tree gets most of the cycle and the inside keeps the rest for one wire. The
+scan pins carry no function in ``func``, and the column chains end at the
+north edge of the top tiles, more than 400 um of wire from their south pins. A
+nominal 100 ps outside keeps them constrained. ``scan_en`` is timed in
+``shift`` (see Test).
 
 .. list-table:: Tile ports
    :header-rows: 1
@@ -566,7 +593,7 @@ Test
 
 Test is by full scan, and every flop is a scan flop. ASAP7 scan flops have only an
 inverted output, so chains invert and the scan patterns allow for it. Each
-tile has four chains of about 1,200 flops (4,700 / 4) that run from
+tile has four chains of about 1,230 flops (4,919 / 4) that run from
 ``scan_in`` on the south edge to ``scan_out`` on the north. The top joins the
 four tiles of a column chain by chain, from ``u_tile_e0`` up to ``u_tile_e3``
 on ``scan_in[3:0]`` and ``scan_out[3:0]`` and likewise the west column on bits
@@ -578,17 +605,25 @@ low until the flow stitches the chains, so that the tile's LEF and RTL agree.
    :header-rows: 1
 
    * - mode
-     - ``scan_en``
+     - ``scan_en`` in timing
      - ``clk_core`` period
    * - ``func``
-     - 0
+     - held at 0
      - 943 ps
    * - ``shift``
-     - 1
+     - free, timed as an input
      - 10 ns
 
 The clock gates take ``scan_en`` on their test-enable pins, so every flop is
-clocked during a shift.
+clocked during a shift. The ``shift`` mode of both levels leaves the pin free,
+as do the timing views of both levels. Its tree to every SE pin and clock-gate
+test enable is therefore timed for setup and hold at the 10 ns period, and the
+top sees the tiles' share through their views. At the top every port has 2,000
+ps outside in ``shift``, a fifth of the period. The flow repairs timing at 943
+ps, where ``scan_en`` never switches. The tile's clock stage cuts only the
+setup of paths from ``scan_en``, and repair still keeps the SE pins above the
+hold margin, since hold does not depend on the period. The top's clock stage
+cuts those paths entirely and leaves them to ``shift``.
 
 Implementation limits
 ---------------------

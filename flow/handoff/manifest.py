@@ -31,7 +31,8 @@ LEVELS = {
 }
 TILE_VIEWS_RUN = "make dpa_tile-views (flow/dpa_tile/views.tcl)"
 COLUMNS = ("file", "bytes", "sha256", "database", "made_by", "run", "commit", "note")
-PLACEMENT = ("flow/dpa_tile/bitslice.tcl", "flow/dpa_tile/geometry.tcl")
+PLACEMENT = ("flow/dpa_tile/bitslice.tcl", "flow/dpa_tile/geometry.tcl", "flow/dpa_tile/slices.tcl",
+             "flow/dpa_tile/global_place.tcl")
 MODEL = ("model/mirid_model.py", "model/gen_cases.py", "model/test_mirid_model.py")
 
 
@@ -331,6 +332,16 @@ floorplan's post-tapcell hook (POST_TAPCELL_TCL in flow/dpa_tile/config.mk), so 
 
 {paragraphs('''runs it on the tile's database, with PROJECT_FLOW set to the project's flow folder. It writes
 the site of every flop to build/dpa_tile/bitslice_sites.tsv (BITSLICE_SITES).''')}
+
+{paragraphs('''The S3 logic of each lane (read mux, forward mux, adder and the operand, forward and addend
+registers) follows in the hook after global placement (POST_GLOBAL_PLACE_TCL,
+flow/dpa_tile/global_place.tcl). flow/dpa_tile/slices.tcl finds those cells from the netlist, each
+with its bit, and the hook moves each into its slice before detailed placement, so that''')}
+
+  make dpa_tile-place
+
+{paragraphs('''places the whole tile. scripts/check_floorplan.tcl reports where the bin flops and the S3
+cells lie.''')}
 
 Reference model
 
