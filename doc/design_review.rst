@@ -9,8 +9,9 @@ with a failing case, and the plan was corrected for each one without easing
 any requirement. Figures in the failing cases are estimates worked by hand,
 since nothing was simulated at that stage.
 
-Bench runs named below are runs of ``tb/mirid_dpa_tb.sv``. Runs marked as not
-yet run come with the first full pass of the flow.
+Bench runs named below are runs of ``tb/mirid_dpa_tb.sv``. Figures from the
+flow name their run (``runs/README.rst``). tile-L and top-12 are the clean
+build of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +71,8 @@ yet run come with the first full pass of the flow.
        skid buffers.
      - ``stalls`` (one-cycle ready pulses and long low periods that fill all
        eight sets, every beat seen once and in order), the top's timing
-       report of the ``m_axis_res_tready`` paths (not yet run)
+       report of the ``m_axis_res_tready`` paths (its worst setup path at SS,
+       +44.6 ps in top-12)
    * - DR-5
      - One K and G register served the running pass and the filling
        buffers. After configuration (K = 256, G = 2), W0, W1, configuration
@@ -107,12 +109,12 @@ yet run come with the first full pass of the flow.
        233 ps at SS, and a realistic 260 to 290 ps gives 610 to 640 ps in
        all.
      - serious
-     - 280 ps at the top and 300 ps inside a tile (580 ps), the trunk on
-       reserved M7 tracks at double width and spacing, and insertion delay
+     - 280 ps at the top and 300 ps inside a tile (580 ps), the spine on
+       M6 and M7 at double spacing, and insertion delay
        measured at SS on the routed design without the OCV derate.
      - ``make check-clock`` over both levels on the routed databases
-       (runs/first_top_pass.rst: 187 ps to the tile pins, 377 ps to any
-       flop), and the sign-off command's clocks check on the tile (171 ps)
+       (top-12: 188.3 ps to the tile pins, 373.8 ps to any flop, 185.7 ps in a
+       tile)
    * - DR-9
      - M7 straps ran only over the tile pins and M8 runs horizontal like the
        SRAMs' M4 supply straps, so the 19 mW of SRAM power relied on chance
@@ -123,15 +125,15 @@ yet run come with the first full pass of the flow.
        follow-pins, M5 stripes over every SRAM at a pitch under 16.72 um
        landing on its M4 straps, and M6 and M7 up to M8.
      - the top's power-grid stage and the flow's connectivity check (run);
-       static IR drop at the top with the SRAM powers (not yet run)
+       static IR drop at the top with the SRAM powers (1.44% in top-12)
    * - DR-10
      - The shortest weight path between adjacent tiles is about 80 ps at FF
        against about 25 ps of hold need. It holds only while their clock
        skew stays under about 55 ps, and the 100 ps array limit allows more.
      - minor
      - The top tree keeps any two tile clock pins within 20 ps.
-     - ``make flat-timing`` at FF (weight bus tile to tile +76.2 ps of
-       hold) and ``make check-clock`` (tile pins within 0.9 ps)
+     - ``make flat-timing`` at FF (weight bus tile to tile +71.4 ps of
+       hold in top-12) and ``make check-clock`` (tile pins within 0.8 ps)
 
 Later changes
 -------------
@@ -182,7 +184,8 @@ Review of the signed-off layout
 
 A later review read the layouts that first passed sign-off (tile-H and
 top-11) against the specification. Nothing was run for the review itself.
-Its three findings and their fixes follow.
+Its three findings and their fixes follow, with one that a later bench
+study found and that stays open (DR-17).
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +247,20 @@ Its three findings and their fixes follow.
        FLW-0968 after it. ``deep`` buffers 15 leftovers (13 scan hops rise
        from +3.45 to +5.94 ps to +17.48 to +21.54 ps) and stops at FLW-0968
        with -913.13 ps of FF hold and +49.54 ps of SS setup.
+   * - DR-17
+     - The activation skid buffer never stores a beat. The activation input
+       raises ``tready`` only for beats of a set whose K is known, which
+       needs its first weight group written, and by then the activation
+       buffer that the set will fill has been freed. Its two 128-bit entries
+       and their clock gates are logic that no input reaches, and the
+       inversion of ``u_act_skid.second_data[100]`` survives every mutant
+       draw.
+     - minor
+     - None at release 1.0. The RTL is frozen, the skid buffer is the
+       specification's structure for a registered ``tready``, and the claim
+       is not proved. Removing it is a change for a later revision, with
+       the proof.
+     - the planted inversion passes all eleven runs, while the same one in
+       the weight skid buffer fails every run; a random bench of nine seeds
+       of one million cycles saw no entry load; the unbounded proof did not
+       finish (``runs/function.rst``)

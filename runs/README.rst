@@ -13,8 +13,12 @@ own flat timing over both levels (``make flat-timing``) with each level's
 extraction. tile-G, tile-H and top-7 to top-11 give the sign-off
 command's figures from its full runs. tile-H and top-9 to top-11 come from
 ``make signoff`` on a clean clone. Records of the runs are beside this file.
-``signoff.csv`` holds the main figures of both levels as that command's
-``--record`` wrote them in tile-H and top-11.
+tile-I3 is timed like tile-A to tile-C. tile-J and tile-K give the flow's
+own figures on its extraction (setup at SS, hold at FF) as the hold ECO
+stage reports them. tile-L and top-12 come from ``make signoff`` on a clean
+clone of 75bc5dc, the build of release 1.0. ``signoff.csv`` holds the main
+figures of both levels as that command's ``--record`` wrote them in tile-L
+and top-12.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +113,46 @@ command's figures from its full runs. tile-H and top-9 to top-11 come from
      - 0
      - 3,359
      - 20,788
+   * - tile-I3
+     - ``dpa_tile``
+     - placement, S3 cells in their slices
+     - +104.5
+     - 0
+     - not run
+     - 0
+     - not run
+     - 3,227
+     - 21,148
+   * - tile-J
+     - ``dpa_tile``
+     - routed base of tile-I3, flow's figures; hold ECO stopped
+     - +32.1
+     - 0
+     - +0.02
+     - 0
+     - not run
+     - 3,349
+     - 20,642
+   * - tile-K
+     - ``dpa_tile``
+     - tile-I3 with setup repaired to 50 ps, after the hold ECO, flow's figures
+     - +78.5
+     - 0
+     - +5.74
+     - 0
+     - not run
+     - 3,366
+     - 20,885
+   * - tile-L
+     - ``dpa_tile``
+     - sign-off (S3 in slices, hold ECO, clean clone, release 1.0)
+     - +78.5
+     - 0
+     - +5.74
+     - 0
+     - 0
+     - 3,366
+     - 20,885
    * - top-1
      - ``mirid_dpa``
      - placement
@@ -219,6 +263,16 @@ command's figures from its full runs. tile-H and top-9 to top-11 come from
      - 0
      - 1,277
      - 9,277
+   * - top-12
+     - ``mirid_dpa``
+     - sign-off (clean clone, release 1.0)
+     - +44.6
+     - 0
+     - +7.17
+     - 0
+     - 0
+     - 1,279
+     - 9,273
 
 Tile cells include 1,674 taps at placement; sign-off runs count placed
 cells without taps and fill. Top cells are standard cells without the
@@ -240,3 +294,9 @@ Records:
   the grid and bump fix for IR drop
 - ``signoff_rebuild.rst``: tile-H and top-9 to top-11, ``make signoff`` from
   a clean clone
+- ``tile_bit_slices.rst``: tile-I1 to tile-K, the S3 logic placed in the bit
+  slices
+- ``release.rst``: tile-L and top-12, the clean build and release runs of
+  release 1.0
+- ``tile_eco_branches.rst``: the hold ECO's delay-buffer step and closing
+  check on planted hold misses (``make eco-stage-test``)

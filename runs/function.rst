@@ -44,8 +44,14 @@ tested where it stands, as ``dut.u_tile_e0``). Together they take about
 
 The sign-off command's mutant check passed at both levels::
 
-  mirid_dpa  all 29 of 30 caught, control 19 of 20 caught
+  mirid_dpa  all 29 of 30 caught, control 20 of 20 caught (2 more proved equivalent)
   dpa_tile   all 26 of 30 caught, control 17 of 20 caught
+
+The top's line is from top-12 (``release.rst``), and a run of the function
+checks alone (``signoff run signoff/mirid_dpa.toml --only
+design,bench,coverage,mutants``) on the same RTL and bench gave the same. The tile's line is from its own earlier run and was not
+repeated. In the top's current draw ``u_sequencer.idle_cycles[5]`` inverted,
+which survived the draw before, is caught by ``stalls``.
 
 The tile's first draw caught only 23 of 30, because every case used bins 7
 and 8. The ``bins`` run was added for that, and the second draw passed. The
@@ -59,13 +65,7 @@ mutants that survive are listed here as the bench's known gaps:
      - why the bench misses it
    * - top
      - ``u_act_skid.second_data[100]`` inverted
-     - no run fills the activation skid buffer's second entry; a run that
-       drops ``tready`` with a beat in flight is needed
-   * - top
-     - ``u_sequencer.idle_cycles[5]`` inverted
-     - only delays the first pass after reset by about 250 cycles; the
-       interface now says that pass needs no idle gap, and no run times it
-       yet
+     - no input reaches it (see below); not proved equivalent
    * - tile
      - reset value of ``wgt_out_last`` inverted
      - the tile above ignores ``last`` without ``valid``, so no result
@@ -84,7 +84,31 @@ mutants that survive are listed here as the bench's known gaps:
      - infinity branch of the flag copy
      - the flags are already set before ``flag_clear``
 
-Coverage, run once on the top: 408 of 408 lines and 179 of 179 branches.
+The activation skid buffer's two entries never load. The activation input
+raises ``tready`` only for beats of a set whose K is known, and a set's K is
+known once its first weight group is written. That group needs a free weight
+buffer, and the weight buffers are freed in group order, so by then the set
+two places before it has had its last pass and freed its activation buffer.
+The filler therefore never waits for a buffer, every beat leaves the pin
+register in the next cycle, and the 256 entry flops hold nothing that is ever
+read. With the inversion planted by hand in a copy of ``dpa_skid_buffer.sv``,
+all eleven runs still pass at both ``LANES`` values, while the same inversion
+in the weight skid buffer fails every run. A throwaway random bench (not
+kept) drove the top for nine seeds of one million cycles each, with K of 1 to
+8, G of 1 to 4, random valid and ready rates and about 50 short resets a
+seed. It counted about 6,100 passes a seed and not one entry load or stalled
+activation beat. An unbounded proof of the same over the ingress, skid
+buffers and sequencer was tried and did not finish.
+
+Coverage on the top, from the same run: 470 of 474 lines and 214 of 216
+branches. The lines missed are the ``else if`` arm of the reset counters that
+arm the assertions in ``dpa_act_ingress`` and ``dpa_result_egress``. That arm
+needs the internal reset high before it has been low for two edges. An RTL
+simulation starts from zeros, and the reset registers then hold the internal
+reset low for the first two edges whatever ``rst_n`` does, so no run can
+reach it. It was checked with the ``reset`` run started with ``rst_n`` high
+for 20 cycles, which still left the arm unreached, so that change was not
+kept.
 
 ``make bench-lanes3`` builds the same bench at ``LANES`` = 3 with its own
 cases (DR-6), and all eleven runs pass.

@@ -9,73 +9,126 @@ SRAMs, in ASAP7 at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
 
 <img src="runs/pictures/mirid_dpa_route.png" width="150" alt="mirid_dpa routed: eight tiles in two columns above the SRAM strip, the buses in the center channel">
 
-The picture is the routed top of run top-11, from the flow's final report.
+The picture is the routed top of run top-12, from the flow's final report.
 
-## Sign-off
+## Release 1.0
 
-Both levels are signed off: `make signoff`, run on a clean clone of commit
-82e76e8, rebuilt the tile and the top from the sources to GDS and gave
-SIGNOFF PASS for `dpa_tile` (tile-H) and for `mirid_dpa` (top-11), and every
-one of the project's own checks passed. The figures below come from that
-run and are recorded in `runs/signoff.csv`; `runs/signoff_rebuild.rst`
-tells how the clean rebuild got there. The earlier runs tile-G and top-8,
-built in a working tree, passed too (see `runs/first_signoff.rst`).
+Release 1.0 is the commit that brings this section (tag `v1.0`). Both
+levels are signed off at their targets: `make signoff`, run on a clean
+clone of commit 75bc5dc, rebuilt the tile and the top from the sources to
+GDS and gave SIGNOFF PASS for `dpa_tile` (tile-L) and for `mirid_dpa`
+(top-12), every one of the project's own checks passed, and `make handoff`
+built and checked the hand-off views. The release commit differs from
+75bc5dc only in documents, run records, `runs/signoff.csv` as that run
+recorded it, the hand-off README's text and the test targets of
+`tests/eco/`, none of which the build reads. `make release` (the sign-off
+command with `--release` at both levels) ran on the release commit in the
+same build; `runs/release.rst` records both runs. The figures below come
+from them and are in `runs/signoff.csv`.
 
-RTL freeze: the RTL is frozen as it stands since commit 4ec3bd5 (`rtl/`),
-declared at the commit that brings this README. Later RTL changes need a
-reason from a report, a review finding or a failing test. Line and branch
-coverage are 100% at both levels, and CI checks them.
+RTL freeze: the RTL is frozen as it stands since commit 4ec3bd5 (`rtl/`).
+Later RTL changes need a reason from a report, a review finding or a
+failing test, and none was made. Coverage is 100% of lines and branches in
+the tile and 99.2% of lines (470 of 474) and 99.1% of branches (214 of 216)
+at the top, where the misses are the reset counters that arm the
+assertions of the activation ingress and the result egress. CI checks
+coverage and mutants.
 
-The die is 169.29 x 416.34 um (70,482 um2). It follows from the tile's
-76.41 um square outline at 58% planned utilization, an 11.93 um center
-channel and about 1.1 um between the tiles of a column, the south strip of
-SRAMs and the north margin for the clock entry.
+The die is 169.29 x 416.34 um (70,482 um2), inside the locked goal of
+70,500 um2. It follows from the tile's 76.41 um square outline (5,838.5 um2
+against 5,840 um2) at 58% planned utilization, an 11.93 um center channel
+and about 1.1 um between the tiles of a column, the south strip of SRAMs
+and the north margin for the clock entry.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS dpa_tile (26 passed); top SIGNOFF PASS mirid_dpa (29 passed) | tile-H, top-11 |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 943 ps | tile +73.3 ps, top +32.0 ps; flat over both levels +32.0 ps | tile-H, top-11 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.58 ps, top +3.8 ps; flat over both levels +3.8 ps | tile-H, top-11 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS dpa_tile (27 passed); top SIGNOFF PASS mirid_dpa (29 passed) | tile-L, top-12 |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 943 ps | tile +78.5 ps, top +44.6 ps; flat over both levels +44.6 ps | tile-L, top-12 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.74 ps, top +7.17 ps; flat over both levels +5.7 ps | tile-L, top-12 |
+| `scan_en` at the 10 ns shift period | timed | all 41,642 SE and test-enable pins; setup +6,999 ps at SS, hold +8.3 ps at FF, flat | top-12 (`make flat-timing`) |
 | result set at K = 256 | at most 406 cycles | 406 | bench `workload` |
-| clock insertion delay | 595 ps to any flop, 350 ps in a tile | 375.1 ps to any flop, 186.4 ps in a tile, 188.8 ps to the tile pins | top-11 (`make check-clock`) |
-| clock skew | 100 ps over the array, 80 ps in a tile | 27.2 ps over the array, 25.8 ps in a tile, tile pins within 1.3 ps | top-11 (`make check-clock`) |
-| clock-pin slew at TT | 60 ps (ASAP7) | tile 41.6 ps, top 47.2 ps | tile-H, top-11 |
-| SLVT share | at most 25% in each tile and the top | tile 16.1%, top 0.0% | tile-H, top-11 |
-| tile utilization | 58% | 60.1% routed, after the hold ECO | tile-H |
-| channels between tiles | at most 12 um | 11.928 um center, 0.966 to 1.158 um in a column | top-11 (`make mirid_dpa-check`) |
-| routing layers | tile M1 to M6, top to M7, M8 and M9 power | as specified | tile-H, top-11 |
-| static IR drop | 1% in the tile, 2% at the top | tile 0.58%, top 1.44% | tile-H, top-11 |
-| DRC and LVS | clean | clean at both levels: the router's checker over the whole die, the kit's deck on the sign-off command's sample of 10 um windows (36 of the tile's 64, 143 of the top's 714) with no marker beyond a stock block's, LVS over the whole die | tile-H, top-11 |
-| bin flops on their scripted sites | within 1.5 um after routing | all 3,712 at 0.000 um | tile-H |
-| scan chains | four a tile, ten at the top | 4 x 1,229 to 1,230 flops in the tile; 10 at the top, all 41,043 flops | top-11 (`make scan-shift`) |
-| cells | tile about 24,000, top about 14,000 (planned) | tile 20,245, top 6,079 (synthesis) | tile-H, top-11 |
-| power (TT, workload) | none | tile 3.78 mW, top with its tiles 67.7 mW | tile-H, top-11 |
+| clock insertion delay | 595 ps to any flop, 350 ps in a tile | 373.8 ps to any flop, 185.7 ps in a tile, 188.3 ps to the tile pins | top-12 (`make check-clock`) |
+| clock skew | 100 ps over the array, 80 ps in a tile | 35.5 ps over the array, 26.9 ps in a tile, tile pins within 0.8 ps | top-12 (`make check-clock`) |
+| clock-pin slew at TT | 60 ps (ASAP7) | tile 36.2 ps, top 39.2 ps | tile-L, top-12 |
+| SLVT share | at most 25% in each tile and the top | tile 16.0%, top 0.0% | tile-L, top-12 |
+| tile utilization | 58% | 60.2% routed, after the hold ECO | tile-L |
+| outline | goals of 5,840 um2 (tile) and 70,500 um2 (top) | 5,838.5 um2 and 70,482 um2 | tile-L, top-12 |
+| channels between tiles | at most 12 um | 11.928 um center, 0.966 to 1.158 um in a column | top-12 (`make mirid_dpa-check`) |
+| routing layers | tile M1 to M6, top to M7, M8 and M9 power | as specified | tile-L, top-12 |
+| static IR drop | 1% in the tile, 2% at the top | tile 0.47%, top 1.44% (VSS), 1.03% (VDD) | tile-L, top-12 |
+| DRC and LVS | clean | clean at both levels: the router's checker over the whole die, the kit's deck on the sign-off command's sample of 10 um windows (36 of the tile's 64, 143 of the top's 714) with no marker beyond a stock block's, LVS over the whole die | tile-L, top-12 |
+| bin flops on their scripted sites | within 1.5 um after routing | all 3,712 at 0.000 um | tile-L |
+| S3 logic in the bit slices | bin adder in the bit-slice columns | 87.2%, 90.9%, 94.9% and 94.3% of each lane's synthesized S3 cells in its column; 94.1% of the bit cells within 1 um of their slice, the worst 5.26 um | tile-L (`check_floorplan.tcl`) |
+| scan chains | four a tile, ten at the top | 4 x 1,229 to 1,230 flops in the tile; 10 at the top, all 41,043 flops | top-12 (`make scan-shift`) |
+| cells | tile about 24,000, top about 14,000 (planned) | tile 20,245, top 6,079 (synthesis) | tile-L, top-12 |
+| power (TT, workload) | none | tile 3.81 mW, top with its tiles 67.9 mW | tile-L, top-12 |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/specification.rst`, `doc/interface.rst`),
-the reference model, the RTL of both levels (frozen), the testbench (eleven
-runs, mutants caught at both levels, coverage 100%), and both levels routed
-to GDS with SIGNOFF PASS from the sign-off command. The project's own checks
-pass: the scan shift through every chain, the four-state reset check, flat
-timing over both levels, insertion delay and skew over both levels, the
-top's channels and SLVT share, the bump list, and the tile's floorplan,
-bit-slice and clock checks. `signoff/pending` lists nothing.
+Closed at 1.0: the specification (`doc/specification.rst`,
+`doc/interface.rst`), the reference model, the RTL of both levels (frozen),
+the testbench (eleven runs, mutants caught at both levels), both levels
+routed to GDS with SIGNOFF PASS from the sign-off command inside the locked
+outlines, and the hand-off views with the integration notes
+(`doc/integration.rst`). The project's own checks pass: the scan shift
+through every chain, the four-state reset check, flat timing over both
+levels (with `scan_en` in shift), insertion delay and skew over both levels,
+the top's channels and SLVT share, the bump list, and the tile's floorplan,
+bit-slice, S3-placement and clock checks. The review of the signed-off
+layout (DR-14 to DR-16 in `doc/design_review.rst`) is closed: the S3 logic
+sits in the bit slices, `scan_en` is timed, and both untried branches of the
+hold ECO have run on planted misses (`make eco-stage-test`).
+`signoff/pending` lists nothing.
 
-Open, and thin: the top's setup slack (+32.0 ps) is on the one
-unregistered input (`m_axis_res_tready` into the result egress, DR-4), its
-hold at FF (+3.8 ps) on a zero-delay stream input into its pin register,
-and the tile's hold margin at FF (+5.58 ps) rests on its hold ECO. The drop
-analysis uses the SRAMs' Liberty power with the specification's assumed
-macro power, and each tile's power from its own run, so the IR figures are
-estimates. The kit's DRC deck has run on the sign-off command's sample of
-windows only (its default seed); the rest of each die is covered by the
-router's own checker and by LVS, not by the deck. Metal fill is off: the
-platform has no fill rule file, so every row is filled with filler and
-decap cells instead. Two steps of the tile's
-ECO stage have not run (the delay buffer for endpoints that the repair
-leaves, and the stage's closing check), since no endpoint was left and the
-aim was met.
+Open, and thin:
+
+- The tile's hold margin at FF (+5.74 ps) rests on its hold ECO, and the
+  ECO's router once stopped with an error on an unchanged pin (tile-J in
+  `runs/tile_bit_slices.rst`) whose cause we did not find.
+- The top's setup slack (+44.6 ps) is on the one unregistered input
+  (`m_axis_res_tready` into the result egress, DR-4). Its hold at FF
+  (+7.17 ps) ends at an SRAM pin, whose timing views are typical only, and
+  flat hold (+5.7 ps) is the tile's own.
+- A few percent of each lane's S3 cells lie just outside its column, and
+  about half of the buffers that repair adds on S3 paths do.
+- The IR figures are estimates. The drop analysis uses each tile's power
+  from its own run and adds the specification's assumed SRAM power to the
+  SRAMs' Liberty power, so the SRAMs count twice and the top's drop is
+  overstated.
+- The kit's DRC deck has run on the sign-off command's sample of windows
+  only (its default seed). The rest of each die is covered by the router's
+  own checker and by LVS, not by the deck.
+- Metal fill is off. The platform has no fill rule file, so every row is
+  filled with filler and decap cells instead.
+- The hold ECO's delay-buffer step inserts without a setup check, and no
+  planted case let the stage pass through it (`runs/tile_eco_branches.rst`).
+- The top's TT Liberty states a rising-edge insertion of 248.7 to 284.8 ps
+  that leaves out the tiles' own tree, because the session's latency report
+  did not count the tile pins for that edge. The SS and FF models and the
+  TT falling edge include it. With the tile's TT model the latest rising
+  sink would be about 290 ps.
+- The activation skid buffer never stores a beat in any run or in a long
+  random bench, so its 256 entry flops and their clock gates do not serve
+  the function (DR-17). It is left in place at 1.0, unproved.
+- Surviving mutants are listed with the bench's reasons in
+  `runs/function.rst`. The top's two uncovered lines are the assertion
+  arming counters' arm that no simulation from reset can reach.
+
+## Hand-off views
+
+`make handoff` builds every view from the signed-off databases (the tile's
+hold-ECO database and the top's final one) into `build/handoff/`, and
+`make signoff` ends with it. For each of `dpa_tile` and `mirid_dpa` it
+writes the GDS, the LEF (the top's with its M9 supply pins and obstructions
+up to M9), the gate-level netlist with and without physical cells, SPEF at
+SS, TT and FF, the SDC of each mode at each corner as the sign-off applies
+it, and Liberty at SS, TT and FF, each written in a session with its corner
+alone and stating the clock pin's insertion delay. `MANIFEST.tsv` lists each
+file with its run, commit, source database and checksum, and `README.txt`
+names the placement script (`flow/dpa_tile/bitslice.tcl` with the S3 hook
+`flow/dpa_tile/global_place.tcl`) and the reference model with how to run
+them. `make handoff-check` reads every view back. The chip team's notes are
+in `doc/integration.rst`.
 
 ## Building and testing
 
@@ -88,16 +141,21 @@ constraint checks, and the sign-off command's early run at both levels. It
 ends with a line such as `8 passed, 0 failed`.
 
 `make signoff` rebuilds both levels from the sources to GDS, runs the
-sign-off command in full on each with `--record`, and then the project's own
-checks. From a clean clone it takes about 81 minutes on 15 cores, writes its
-summary to `build/signoff_logs/results`, and leaves the figures in
-`runs/signoff.csv`, to be committed.
+sign-off command in full on each with `--record`, then the project's own
+checks and `make handoff`. From a clean clone it took 62 minutes on 15
+cores (tile-L, top-12). It writes its summary to
+`build/signoff_logs/results` and leaves the figures in `runs/signoff.csv`,
+to be committed. `make release` then runs the sign-off command with
+`--release` at both levels on the same build (summary in
+`build/signoff_logs/release`).
 
 Main targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | both levels to GDS, sign-off in full, every own check |
+| `make signoff` | both levels to GDS, sign-off in full, every own check, the hand-off views |
+| `make release` | the sign-off command's release bars at both levels, after `make signoff` |
+| `make handoff`, `make handoff-check` | the hand-off views of both levels with their manifest; reading them back |
 | `make bench`, `make bench-lanes3` | the testbench at `LANES` = 4 or 3 in Verilator |
 | `make cases` | the model's self-test, then `tests/cases` again |
 | `make reset-x` | the four-state reset simulation in Icarus |
@@ -105,6 +163,7 @@ Main targets:
 | `make flat-timing`, `make check-clock` | flat timing over both levels, and insertion delay and skew from the top pin |
 | `make dpa_tile-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-finish` | the tile by stage, each from the database the stage before it saved |
 | `make dpa_tile-eco` | the hold ECO on the routed tile, as the flow variant `eco` |
+| `make eco-stage-test` | the hold ECO on two planted hold misses (about 17 minutes) |
 | `make dpa_tile-views`, `make dpa_tile-signoff` | the tile's LEF and Liberty views at SS, TT and FF; its sign-off |
 | `make mirid_dpa-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-finish`, `-signoff` | the top by stage, and its sign-off |
 | `make mirid_dpa-check`, `make mirid_dpa-bumps` | the top's channels and SLVT share; the bump list against the floorplan |
@@ -117,7 +176,8 @@ Build products go to `build/`, which may be a link to a larger disk.
 The project needs the `signoff` command (the project's sign-off), OpenROAD
 with OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout,
 OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, GNU make,
-`flock` and Python 3 (standard library only).
+`flock`, Python 3 (standard library only) and, for `make handoff`, a Python
+with the `klayout` module in `$PYTHON_EXE`.
 
 ## Repository
 
@@ -131,5 +191,5 @@ OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, GNU make,
 | `scripts/` | CI, `make signoff` and the project's own checks |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | the design descriptions that the sign-off command reads |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the run table, run records and pictures |
