@@ -16,7 +16,8 @@ command's figures from its full runs. tile-H and top-9 to top-11 come from
 tile-I3 is timed like tile-A to tile-C. tile-J and tile-K give the flow's
 own figures on its extraction (setup at SS, hold at FF) as the hold ECO
 stage reports them. tile-L and top-12 come from ``make signoff`` on a clean
-clone of 75bc5dc, the build of release 1.0. ``signoff.csv`` holds the main
+clone of the release 1.0 commit, which gave the same figures as the same run
+on 75bc5dc. ``signoff.csv`` holds the main
 figures of both levels as that command's ``--record`` wrote them in tile-L
 and top-12.
 

@@ -1,7 +1,7 @@
 Release 1.0 sign-off (tile-L, top-12)
 =====================================
 
-``make signoff`` ran on a clean clone of commit 75bc5dc, with the lock copied
+``make signoff`` ran first on a clean clone of commit 75bc5dc, with the lock copied
 beside it, on 15 cores. It rebuilt both levels from the sources to GDS, ran
 the sign-off command in full on each with ``--record``, then the project's own
 checks and the hand-off views. It took 62 minutes:
@@ -120,8 +120,48 @@ and ``make handoff-check`` read each one back (manifest, LEF, physical
 netlists, Liberty, GDS and the twelve timing sessions from the hand-off files
 alone) and passed.
 
-Not run or not judged in this run: the kit's DRC deck ran on the sign-off
-command's default sample of windows (36 of the tile's 64, 143 of the top's
-714). Metal fill is off. The top's IR drop and power count the SRAMs' Liberty
+After the release run, the kit's deck ran again on other draws of windows
+(``signoff run --only drc --seed N``): three more for the tile (seeds 1 to
+3, 36 windows each) and one more for the top (seed 1, 143 windows). Each
+passed with no marker beyond a stock block's. We did not count how many
+distinct windows the draws cover together.
+
+The release commit (23c11dd) adds to 75bc5dc only documents, run records,
+``runs/signoff.csv`` as recorded above, the hand-off README's text, the
+placement picture script, and the ``tests/eco`` targets with the Makefile
+line that includes them. None of these changes what the flow builds. ``make signoff`` and ``make release`` ran again on a clean clone
+of it:
+
+.. code-block:: text
+
+   PASS tile-layout        1472 s
+   PASS tile-signoff        349 s
+   PASS top-layout          995 s
+   PASS top-signoff         906 s
+   PASS top-floorplan         1 s
+   PASS bumps                 0 s
+   PASS scan-shift          177 s
+   PASS reset-x               1 s
+   PASS flat-timing         107 s
+   PASS check-clock          68 s
+   PASS handoff              92 s
+   signoff: 11 passed, 0 failed; runs/signoff.csv holds the figures of this run
+
+.. code-block:: text
+
+   PASS tile-release        651 s
+   PASS top-release         906 s
+   release: 2 passed, 0 failed
+
+   SIGNOFF PASS dpa_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mirid_dpa: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's final database came out byte for byte as before. The top's
+differs in its bytes, but its sign-off figures, ``runs/signoff.csv`` and
+every line of the flat timing and clock checks are the same, and the
+hand-off manifest names commit 23c11dd with no local change.
+
+Not run or not judged: the kit's DRC deck ran on samples of windows only.
+Metal fill is off. The top's IR drop and power count the SRAMs' Liberty
 power and the specification's assumed 19 mW together, so they overstate the
 SRAMs' share.

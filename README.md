@@ -13,18 +13,17 @@ The picture is the routed top of run top-12, from the flow's final report.
 
 ## Release 1.0
 
-Release 1.0 is the commit that brings this section (tag `v1.0`). Both
-levels are signed off at their targets: `make signoff`, run on a clean
-clone of commit 75bc5dc, rebuilt the tile and the top from the sources to
-GDS and gave SIGNOFF PASS for `dpa_tile` (tile-L) and for `mirid_dpa`
-(top-12), every one of the project's own checks passed, and `make handoff`
-built and checked the hand-off views. The release commit differs from
-75bc5dc only in documents, run records, `runs/signoff.csv` as that run
-recorded it, the hand-off README's text and the test targets of
-`tests/eco/`, none of which the build reads. `make release` (the sign-off
-command with `--release` at both levels) ran on the release commit in the
-same build; `runs/release.rst` records both runs. The figures below come
-from them and are in `runs/signoff.csv`.
+Release 1.0 is commit 23c11dd (tag `v1.0`). Both
+levels are signed off at their targets. `make signoff` on a clean clone of
+the release commit rebuilt the tile and the top from the sources to GDS and
+gave SIGNOFF PASS for `dpa_tile` (tile-L) and for `mirid_dpa` (top-12),
+every one of the project's own checks passed, and `make handoff` built and
+checked the hand-off views. `make release` (the sign-off command with
+`--release` at both levels) then passed on the same build. The same runs
+on a clean clone of commit 75bc5dc, which differs from the release commit
+only in files that the build does not read, had given the same figures and
+a byte-identical tile database. `runs/release.rst` records the runs, and
+the figures below come from them and are in `runs/signoff.csv`.
 
 RTL freeze: the RTL is frozen as it stands since commit 4ec3bd5 (`rtl/`).
 Later RTL changes need a reason from a report, a review finding or a
@@ -56,7 +55,7 @@ and the north margin for the clock entry.
 | channels between tiles | at most 12 um | 11.928 um center, 0.966 to 1.158 um in a column | top-12 (`make mirid_dpa-check`) |
 | routing layers | tile M1 to M6, top to M7, M8 and M9 power | as specified | tile-L, top-12 |
 | static IR drop | 1% in the tile, 2% at the top | tile 0.47%, top 1.44% (VSS), 1.03% (VDD) | tile-L, top-12 |
-| DRC and LVS | clean | clean at both levels: the router's checker over the whole die, the kit's deck on the sign-off command's sample of 10 um windows (36 of the tile's 64, 143 of the top's 714) with no marker beyond a stock block's, LVS over the whole die | tile-L, top-12 |
+| DRC and LVS | clean | clean at both levels: the router's checker over the whole die, the kit's deck on the sign-off command's samples of 10 um windows (36 of the tile's 64 in each of four draws, 143 of the top's 714 in each of two) with no marker beyond a stock block's, LVS over the whole die | tile-L, top-12 |
 | bin flops on their scripted sites | within 1.5 um after routing | all 3,712 at 0.000 um | tile-L |
 | S3 logic in the bit slices | bin adder in the bit-slice columns | 87.2%, 90.9%, 94.9% and 94.3% of each lane's synthesized S3 cells in its column; 94.1% of the bit cells within 1 um of their slice, the worst 5.26 um | tile-L (`check_floorplan.tcl`) |
 | scan chains | four a tile, ten at the top | 4 x 1,229 to 1,230 flops in the tile; 10 at the top, all 41,043 flops | top-12 (`make scan-shift`) |
@@ -95,9 +94,10 @@ Open, and thin:
   from its own run and adds the specification's assumed SRAM power to the
   SRAMs' Liberty power, so the SRAMs count twice and the top's drop is
   overstated.
-- The kit's DRC deck has run on the sign-off command's sample of windows
-  only (its default seed). The rest of each die is covered by the router's
-  own checker and by LVS, not by the deck.
+- The kit's DRC deck has run on the sign-off command's samples of windows
+  only: its default draw and three more for the tile, and its default draw
+  and one more for the top (`runs/release.rst`). The rest of each die is
+  covered by the router's own checker and by LVS, not by the deck.
 - Metal fill is off. The platform has no fill rule file, so every row is
   filled with filler and decap cells instead.
 - The hold ECO's delay-buffer step inserts without a setup check, and no
