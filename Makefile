@@ -94,6 +94,7 @@ ci-flow: dpa_tile-place
 	$(TILE_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 	signoff run signoff/dpa_tile.toml -j $(THREADS) --early $(TILE_BASE)/3_place.odb --out build/dpa_tile/early
 
+include flow/grade.mk
 -include flow/mirid_dpa/top.mk
 -include tests/tests.mk
 -include tests/eco/eco.mk

@@ -30,10 +30,10 @@ $(BENCH_HOME)/lanes3/obj/bench: $(BENCH_FILES)
 	  || { tail -n 20 $(BENCH_HOME)/lanes3.build.log; exit 1; }
 
 bench: $(BENCH_HOME)/lanes4/obj/bench
-	tb/run_bench.sh $< $(BENCH_HOME)/lanes4 designs/mirid_dpa.json
+	tb/run_bench.sh $< $(BENCH_HOME)/lanes4 designs/mirid_dpa_$(GRADE).json
 
 bench-lanes3: $(BENCH_HOME)/lanes3/obj/bench
-	tb/run_bench.sh $< $(BENCH_HOME)/lanes3 designs/mirid_dpa.json
+	tb/run_bench.sh $< $(BENCH_HOME)/lanes3 designs/mirid_dpa_$(GRADE).json
 
 # Four-state reset check of the top in Icarus
 RESET_X_HOME := build/reset_x

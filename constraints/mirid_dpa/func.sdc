@@ -1,8 +1,21 @@
 # Mirid-DPA top, functional mode (times in ps, loads in fF)
 source /opt/signoff/sdc.tcl
 
-# clk_core
-create_clock -name clk_core -period 943 [get_ports clk_core]
+# clk_core at the speed grade's period. GRADE names the grade in MHz: 1060 (943 ps, the grade of
+# release 1.0) or 1120 (893 ps). The flow exports it from make (flow/grade.mk), and the sign-off
+# configurations pass it as a mode variable; doc/specification.rst, Speed grades, says why one
+# layout serves both. The flow copies this file into its results, so it sources nothing of its own.
+if {[info exists ::GRADE]} {
+  set grade $::GRADE
+} elseif {[info exists ::env(GRADE)]} {
+  set grade $::env(GRADE)
+} else {
+  error "GRADE is not set: give 1060 or 1120"
+}
+if {![dict exists {1060 943 1120 893} $grade]} {
+  error "GRADE $grade is not a speed grade of clk_core: give 1060 or 1120"
+}
+create_clock -name clk_core -period [dict get {1060 943 1120 893} $grade] [get_ports clk_core]
 set_clock_uncertainty -setup 28 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 

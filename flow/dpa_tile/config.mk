@@ -10,7 +10,8 @@ export VERILOG_FILES = $(PROJECT)/rtl/common/mirid_pkg.sv \
                        $(PROJECT)/rtl/common/dpa_clock_gate.sv \
                        $(sort $(wildcard $(PROJECT)/rtl/tile/*.sv))
 export SDC_FILE = $(PROJECT)/constraints/dpa_tile/func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 943
+# The speed grade (flow/grade.mk exports GRADE) sets the period that synthesis maps for.
+export ABC_CLOCK_PERIOD_IN_PS = $(if $(filter 1060,$(GRADE)),943,$(if $(filter 1120,$(GRADE)),893,$(error GRADE must be 1060 or 1120)))
 
 # Libraries
 # The first flavour gives the flops and clock buffers. SLVT may take at most the specification's 25%

@@ -12,7 +12,8 @@ export VERILOG_FILES = $(PROJECT)/rtl/common/mirid_pkg.sv \
                        $(sort $(wildcard $(PROJECT)/rtl/sram/*.sv)) \
                        $(sort $(wildcard $(PROJECT)/rtl/top/*.sv))
 export SDC_FILE = $(PROJECT)/constraints/mirid_dpa/func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 943
+# The speed grade (flow/grade.mk exports GRADE) sets the period that synthesis maps for.
+export ABC_CLOCK_PERIOD_IN_PS = $(if $(filter 1060,$(GRADE)),943,$(if $(filter 1120,$(GRADE)),893,$(error GRADE must be 1060 or 1120)))
 
 # Macros
 # The tile's views come from the tile flow's hand-off, the SRAMs' from the platform.
