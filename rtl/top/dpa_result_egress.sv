@@ -1,8 +1,10 @@
 // Result egress: reads complete sets from the result SRAM and sends them on m_axis_res.
 // A read waits in any cycle in which the collector writes. Read data is registered and then
-// enters an output register backed by a two-entry skid buffer. m_axis_res_tready drives the
-// load enables of those three registers in the cycle it is seen. Reads are issued only while
-// the words in flight and the words held fit in the three registers.
+// written into a three-entry register slice, whose entry registers load on the write side only.
+// m_axis_res_tready reaches only the read pointer, the count of held words, the tvalid register,
+// the credit count and set_sent, all flops without clock gates; tdata and tlast come from the entry
+// that the read pointer (a register) selects. Reads are issued only while the words in flight and
+// the words held fit in the three entries.
 module dpa_result_egress
   import mirid_pkg::*;
 (
@@ -24,6 +26,7 @@ module dpa_result_egress
 );
 
   localparam int WIDTH = 2 * RESULT_WIDTH + 1;
+  localparam int ENTRIES = 3;
 
   logic [3:0]       sets_ready;
   logic [2:0]       slot;
@@ -37,15 +40,13 @@ module dpa_result_egress
   logic [WIDTH-2:0] data_word;
   logic             data_clk;
   logic             take;
-  logic             advance;
-  logic             output_load;
-  logic [WIDTH-1:0] output_word;
-  logic             first_load;
-  logic             second_load;
-  logic [1:0]       skid_count;
-  logic [WIDTH-1:0] skid_first;
-  logic [WIDTH-1:0] skid_second;
   logic [WIDTH-1:0] incoming;
+  logic [ENTRIES-1:0] write_pointer;
+  logic [ENTRIES-1:0] read_pointer;
+  logic [1:0]       held;
+  logic [1:0]       held_next;
+  logic [WIDTH-1:0] entry [ENTRIES];
+  logic [WIDTH-1:0] head;
 
   // SRAM reads, collector first
   assign read_enable = (sets_ready != 4'd0) & (in_flight != 2'd3) & ~write_busy;
@@ -94,45 +95,45 @@ module dpa_result_egress
     data_word <= read_data;
   end
 
-  // output register and skid buffer
+  // Register slice: the entries load from the read data register on the write side alone, so
+  // their clock gates never see tready. The word at the head leaves through the output mux.
   assign incoming = {data_last, data_word};
-  assign take = m_axis_res_tvalid & m_axis_res_tready;
-  assign advance = ~m_axis_res_tvalid | m_axis_res_tready;
 
-  assign output_load = advance & ((skid_count != 2'd0) | data_valid);
-  assign output_word = (skid_count != 2'd0) ? skid_first : incoming;
-  assign first_load = advance ? ((skid_count == 2'd1) & data_valid) | (skid_count == 2'd2)
-                              : (skid_count == 2'd0) & data_valid;
-  assign second_load = data_valid & (advance ? skid_count == 2'd2 : skid_count == 2'd1);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      m_axis_res_tvalid <= 1'b0;
-      m_axis_res_tlast <= 1'b0;
-      skid_count <= 2'd0;
-    end else begin
-      if (advance) begin
-        m_axis_res_tvalid <= (skid_count != 2'd0) | data_valid;
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (data_valid && write_pointer[index]) begin
+        entry[index] <= incoming;
       end
-      if (output_load) begin
-        m_axis_res_tlast <= output_word[WIDTH-1];
-      end
-      skid_count <= skid_count + {1'b0, data_valid & ~(advance & (skid_count == 2'd0))}
-                              - {1'b0, advance & (skid_count != 2'd0)};
     end
   end
 
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      head |= read_pointer[index] ? entry[index] : '0;
+    end
+  end
+
+  assign m_axis_res_tdata = head[WIDTH-2:0];
+  assign m_axis_res_tlast = head[WIDTH-1];
+  assign take = m_axis_res_tvalid & m_axis_res_tready;
+  assign held_next = held + {1'b0, data_valid} - {1'b0, take};
+
   always_ff @(posedge clk) begin
-    if (output_load) begin
-      m_axis_res_tdata <= output_word[WIDTH-2:0];
-    end
-
-    if (first_load) begin
-      skid_first <= (advance & (skid_count == 2'd2)) ? skid_second : incoming;
-    end
-
-    if (second_load) begin
-      skid_second <= incoming;
+    if (!rst_n) begin
+      write_pointer <= ENTRIES'(1);
+      read_pointer <= ENTRIES'(1);
+      held <= 2'd0;
+      m_axis_res_tvalid <= 1'b0;
+    end else begin
+      if (data_valid) begin
+        write_pointer <= {write_pointer[ENTRIES-2:0], write_pointer[ENTRIES-1]};
+      end
+      if (take) begin
+        read_pointer <= {read_pointer[ENTRIES-2:0], read_pointer[ENTRIES-1]};
+      end
+      held <= held_next;
+      m_axis_res_tvalid <= held_next != 2'd0;
     end
   end
 
@@ -149,10 +150,15 @@ module dpa_result_egress
     end
   end
 
-  // Credits keep the skid buffer from overflowing.
+  // Credits keep the register slice from overflowing, tvalid follows the count of held words,
+  // and both pointers stay one-hot.
   always @(posedge clk) begin
-    if (rst_n && reset_cycles == 2'd2 && data_valid && !advance) begin
-      assert (skid_count != 2'd2);
+    if (rst_n && reset_cycles == 2'd2) begin
+      if (data_valid) begin
+        assert (held != 2'd3);
+      end
+      assert (m_axis_res_tvalid == (held != 2'd0));
+      assert ($onehot(read_pointer) && $onehot(write_pointer));
     end
   end
 
