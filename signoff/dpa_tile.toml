@@ -1,5 +1,9 @@
 include = "signoff/dpa_tile.limits.toml"
-design = "designs/dpa_tile.json"
+design = "designs/dpa_tile_$grade.json"
+
+# One layout, signed off at each speed grade of clk_core: 1120 (893 ps) by default, and 1060
+# (943 ps) with -D grade=1060. Each grade keeps its own record.
+name = "dpa_tile_$grade"
 
 # SRAM models for the top-level bench that tests the tile in place
 [[macro]]
@@ -12,6 +16,9 @@ name = "fakeram_256x64"
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
 
+[vars]
+grade = "1120"
+
 # Implementation: the layout is the hold ECO's, the flow variant eco on top of the routed base
 [files]
 synth = "build/dpa_tile/results/asap7/dpa_tile/base/1_2_yosys.v"
@@ -21,6 +28,7 @@ gds = "build/dpa_tile/results/asap7/dpa_tile/eco/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/dpa_tile/func.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
@@ -34,7 +42,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, clock-gate test enables and chains are added on the database after synthesis"
 
-# Port budgets: the outside share of a 943 ps cycle from a tile register to a neighbour's or the top's
+# Port budgets: the outside share of a cycle from a tile register to a neighbour's or the top's
 [[timing.port]]
 name = ["wgt_in_*"]
 input_ns = [0.0, 0.5]

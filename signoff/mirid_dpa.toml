@@ -1,5 +1,9 @@
 include = "signoff/mirid_dpa.limits.toml"
-design = "designs/mirid_dpa.json"
+design = "designs/mirid_dpa_$grade.json"
+
+# One layout, signed off at each speed grade of clk_core: 1120 (893 ps) by default, and 1060
+# (943 ps) with -D grade=1060. Each grade keeps its own record.
+name = "mirid_dpa_$grade"
 
 # SRAM models for simulation; the kit's own serve the two larger SRAMs
 [[macro]]
@@ -13,9 +17,10 @@ name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.sv"]
 
 [vars]
+grade = "1120"
 tile_results = "build/dpa_tile/results/asap7/dpa_tile/eco"
 tile_views = "build/dpa_tile/views"
-tile_signoff = "build/dpa_tile/signoff"
+tile_signoff = "build/dpa_tile/signoff_$grade"
 top_results = "build/mirid_dpa/results/asap7/mirid_dpa/base"
 
 [files]
@@ -34,6 +39,7 @@ report = "$tile_signoff/report.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/mirid_dpa/func.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
