@@ -78,7 +78,7 @@ $(TILE_VIEWS)/dpa_tile_%.lib: $(TILE_RESULTS)/6_final.odb flow/dpa_tile/views.tc
 
 # Sign-off of the finished tile
 dpa_tile-signoff: dpa_tile-eco
-	signoff run signoff/dpa_tile.toml -j $(THREADS) --out build/dpa_tile/signoff
+	signoff run signoff/dpa_tile.toml -D grade=$(GRADE) -j $(THREADS) --out build/dpa_tile/signoff_$(GRADE)
 
 # Any other stage or target of the flow, for example dpa_tile-clean_place or dpa_tile-do-floorplan
 dpa_tile-%:

@@ -264,3 +264,35 @@ study found and that stays open (DR-17).
        the weight skid buffer fails every run; a random bench of nine seeds
        of one million cycles saw no entry load; the unbounded proof did not
        finish (``runs/function.rst``)
+
+The 1.12 GHz grade
+------------------
+
+For the faster grade, the release 1.0 layouts of both levels were timed at
+893 ps before anything changed (``runs/grade_1120_study.rst``). One path
+class fell short and was fixed in the RTL after the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-18
+     - ``m_axis_res_tready`` drove the load enables of the egress output
+       register and its two-entry skid buffer, which synthesis turned into
+       clock gates. A gate is clocked about 110 ps before the flops that set
+       the port budget and takes 50 ps of setup, so the pin missed 893 ps
+       by 5.4 ps on the routed 1.0 layout and by 31.3 ps at its clock-tree
+       stage.
+     - serious
+     - The egress ends in a three-entry register slice whose entries load on
+       the write side only. A one-hot read pointer selects the word at the
+       pins, and ``tready`` reaches only flops without clock gates. Capacity
+       and latency are unchanged.
+     - the grade study and the trial top-13 (+41.5 ps at the clock-tree
+       stage); all eleven bench runs; ``make egress-equiv``, which compares
+       the new egress with release 1.0's at the ports

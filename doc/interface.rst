@@ -24,7 +24,8 @@ Top-level ports
    * - ``clk_core``
      - in
      - 1
-     - the only clock, 943 ps in functional mode
+     - the only clock, 893 ps (1.12 GHz grade) or 943 ps (1.06 GHz grade) in
+       functional mode
    * - ``rst_n``
      - in
      - 1
@@ -82,7 +83,9 @@ A transfer happens at a rising edge of ``clk_core`` at which both ``tvalid``
 and ``tready`` of that stream are 1. The design never drops ``tvalid`` or
 changes ``tdata`` or ``tlast`` of a result beat that it has offered and that
 has not been taken. Input ``tready`` signals come straight from registers.
-``m_axis_res_tready`` acts in the cycle in which it is seen.
+``m_axis_res_tready`` acts in the cycle in which it is seen. Result ``tvalid``
+comes from a register, and result ``tdata`` and ``tlast`` from registers
+through a 3:1 multiplexer whose select is a register.
 
 Number formats
 --------------

@@ -219,8 +219,16 @@ SRAM port first, and an egress read then waits one cycle.
 
 ``m_axis_res_tready`` is the one input used without a register. A registered
 copy reaches the egress a cycle late, and the egress would then send a word
-twice or drop one. It drives the load enables of the egress output register
-and of a two-entry skid buffer directly. Every other output comes from a flop.
+twice or drop one. The egress therefore ends in a three-entry register slice.
+Its entries load from the read data register on the write side alone, and a
+one-hot read pointer selects the entry that drives ``m_axis_res_tdata`` and
+``_tlast``. ``tready`` reaches only the read pointer, the count of held words,
+the ``tvalid`` register, the read credit count and ``set_sent``, and none of
+these has a clock gate. Every other output comes from a flop. Release 1.0 had
+an output register and a two-entry skid buffer whose load enables took
+``tready``, so the pin ended on a clock gate that is clocked about 110 ps
+before the flops (design review DR-18). The ports behave the same cycle for
+cycle.
 
 Throughput
 ----------
@@ -479,12 +487,15 @@ the analysed drop counts that power as well (``doc/integration.rst``, Power).
 Timing budgets
 --------------
 
-``clk_core`` is 943 ps in ``func``, with 28 ps of setup and 8 ps of hold
-uncertainty and a 5% derate, and 10 ns in ``shift``. Port budgets count from
-the mean clock arrival at the registers, and every minimum outside delay is
-0. Each port is driven by, or loads, a BUFx4 class cell and about 4 fF. Hold
-is also checked at FF. In the tables the inside share is 943 ps less the
-outside delay and the setup uncertainty, counted as derated delay.
+``clk_core`` is 893 ps (1.12 GHz) or 943 ps (1.06 GHz) in ``func``, by speed
+grade (see Speed grades), with 28 ps of setup and 8 ps of hold uncertainty and
+a 5% derate, and 10 ns in ``shift``. Port budgets count from the mean clock
+arrival at the registers, and every minimum outside delay is 0. Each port is
+driven by, or loads, a BUFx4 class cell and about 4 fF. Hold is also checked
+at FF. The outside delays are the same at both grades, because the
+accelerator's wires do not get faster, so the inside share shrinks by 50 ps
+at 893 ps. In the tables the inside share is the period less the outside
+delay and the setup uncertainty, counted as derated delay, at 943 ps.
 
 .. list-table:: Top ports
    :header-rows: 1
@@ -509,7 +520,7 @@ outside delay and the setup uncertainty, counted as derated delay.
    * - ``m_axis_res_tready`` in
      - 425 ps
      - 490 ps
-     - pin to the egress load enables, less setup
+     - pin to the egress read pointer and counts
    * - ``rst_n`` in
      - 600 ps
      - 315 ps
@@ -571,13 +582,14 @@ nominal 100 ps outside keeps them constrained. ``scan_en`` is timed in
      - 415 ps
      - last chain flop to north pin
 
-Each tile budget is the outside share of one 943 ps cycle between a register
+Each tile budget is the outside share of one cycle between a register
 in the tile and a register in a neighbour or in the top. The weight bus leaves
 a tile's S0 register, crosses a channel of at most 12 um and enters the next
 tile's S0 register. Each tile's own checks hold its side to 415 ps, and the
-two sides together take at most 830 ps of the 915 ps left after uncertainty.
-The remaining 85 ps covers the channel wire and the 20 ps between tile clock
-pins. At the 5% derate the 830 ps is about 790 ps of nominal delay. The scan
+two sides together take at most 830 ps of the 915 ps left after uncertainty
+at 943 ps. The remaining 85 ps covers the channel wire and the 20 ps between
+tile clock pins. The tile keeps the same outside delays at 893 ps, so each
+side then holds itself to 365 ps, which leaves 135 ps for the channel. At the 5% derate the 830 ps is about 790 ps of nominal delay. The scan
 chains cross between tiles the same way and get the same split.
 
 Activations and results travel between the strip and the tiles along the
@@ -587,6 +599,28 @@ is only a pin and a register close to it on the center-channel edge. The top
 drives ``rst_n`` to the tiles from its reset register and the tile registers
 it at once. ``scan_en`` reaches every clock gate and scan flop of the tile, so
 it keeps the larger inside share.
+
+Speed grades
+------------
+
+The block is sold in two speed grades of ``clk_core``, 1.12 GHz (893 ps) and
+1.06 GHz (943 ps, the grade of release 1.0), at SS, 0.63 V and 100 C. Both
+grades share one layout of each level. It is built to the faster grade, and
+the sign-off runs time the same GDS at each period, so the grades are two
+bins of one part, sorted by test as a chip team would stock them. Hold, the
+clock tree, the scan chains, the floorplan and the drop do not depend on the
+period, so only setup, the port budgets and the power for the drop differ
+between the grades. Building the 1.06 GHz grade on its own would need a second
+mask set and would only add setup margin that its bin does not need.
+
+The make variable ``GRADE`` selects a grade in MHz (1120 or 1060). The flow
+reads it through the environment into both ``func.sdc`` files and synthesis,
+and builds at ``GRADE=1120`` by default. The sign-off configurations take it as
+``-D grade=1120`` or ``-D grade=1060``, and each grade has its own design
+description (``designs/LEVEL_GRADE.json``) and its own record. ``make signoff``
+signs off both grades at both levels and runs flat timing for each, and the
+hand-off carries each grade's constraints and timing models under its own
+names.
 
 Test
 ----

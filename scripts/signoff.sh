@@ -38,13 +38,15 @@ signoff_pass() {
   tail -n 1 "$log" | grep -q '^SIGNOFF PASS'
 }
 
-# Release: the sign-off command's release bars, nothing open, on the build that a full run left.
-# The record is not written here, so both runs compare against runs/signoff.csv.
+# Release: the sign-off command's release bars at each grade, nothing open, on the build that a full
+# run left. The record is not written here, so every run compares against runs/signoff.csv.
 if [ "${1:-}" = release ]; then
-  step tile-release signoff_pass build/signoff_logs/tile-release.out \
-    signoff/dpa_tile.toml --release -j 4 --out build/dpa_tile/release &
-  step top-release signoff_pass build/signoff_logs/top-release.out \
-    signoff/mirid_dpa.toml --release -j 8 --out build/mirid_dpa/release &
+  for grade in 1120 1060; do
+    step tile-release-$grade signoff_pass build/signoff_logs/tile-release-$grade.out \
+      signoff/dpa_tile.toml -D grade=$grade --release -j 2 --out build/dpa_tile/release_$grade &
+    step top-release-$grade signoff_pass build/signoff_logs/top-release-$grade.out \
+      signoff/mirid_dpa.toml -D grade=$grade --release -j 5 --out build/mirid_dpa/release_$grade &
+  done
   wait
   failed=$(grep -c '^FAIL' "$results")
   echo "release: $(grep -c '^PASS' "$results") passed, $failed failed"
@@ -52,25 +54,35 @@ if [ "${1:-}" = release ]; then
   exit
 fi
 
+# One layout of each level, built to the 1120 grade and signed off at both grades
+export GRADE=1120
+
 # Tile
 step tile-layout make --no-print-directory dpa_tile-views
 
-# The tile's sign-off runs beside the top's flow, which needs only the tile's views.
-step tile-signoff signoff_pass build/signoff_logs/tile-signoff.out \
-  signoff/dpa_tile.toml -j 8 --record --out build/dpa_tile/signoff &
+# The tile's sign-off at both grades runs beside the top's flow, which needs only the tile's views.
+for grade in 1120 1060; do
+  step tile-signoff-$grade signoff_pass build/signoff_logs/tile-signoff-$grade.out \
+    signoff/dpa_tile.toml -D grade=$grade -j 4 --record --out build/dpa_tile/signoff_$grade &
+done
 step top-layout make --no-print-directory mirid_dpa-finish &
 wait
 
 # Top
-step top-signoff signoff_pass build/signoff_logs/top-signoff.out \
-  signoff/mirid_dpa.toml -j 8 --record --out build/mirid_dpa/signoff
+step top-signoff-1120 signoff_pass build/signoff_logs/top-signoff-1120.out \
+  signoff/mirid_dpa.toml -D grade=1120 -j 8 --record --out build/mirid_dpa/signoff_1120 &
+step top-signoff-1060 signoff_pass build/signoff_logs/top-signoff-1060.out \
+  signoff/mirid_dpa.toml -D grade=1060 -j 6 --record --out build/mirid_dpa/signoff_1060 &
+wait
 
-# What the command does not measure
+# What the command does not measure. The layout is the same at both grades, so only the timing
+# checks run once for each.
 step top-floorplan make --no-print-directory mirid_dpa-check
 step bumps make --no-print-directory mirid_dpa-bumps
 step scan-shift make --no-print-directory scan-shift
 step reset-x make --no-print-directory reset-x
-step flat-timing make --no-print-directory flat-timing
+step flat-timing-1120 make --no-print-directory flat-timing GRADE=1120
+step flat-timing-1060 make --no-print-directory flat-timing GRADE=1060
 step check-clock make --no-print-directory check-clock
 step handoff make --no-print-directory handoff
 

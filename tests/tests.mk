@@ -50,7 +50,7 @@ scan-shift:
 	FLOW_HOME=$(FLOW_HOME) scripts/check_scan_shift.sh -w $(SCAN_SHIFT_HOME)
 
 # Flat timing over both levels, and clock insertion and skew from the top pin to every flop
-FLAT_HOME := build/flat
+FLAT_HOME := build/flat/$(GRADE)
 FLAT_THREADS := 4
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 FLAT_STA = FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -exit

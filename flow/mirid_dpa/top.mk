@@ -39,7 +39,7 @@ mirid_dpa-finish: $(TOP_WORK)/outline.mk
 
 # On 4 cores drc takes about 36 minutes and everything else about 9.
 mirid_dpa-signoff: mirid_dpa-finish
-	signoff run signoff/mirid_dpa.toml -j $(TOP_THREADS) --out build/mirid_dpa/signoff
+	signoff run signoff/mirid_dpa.toml -D grade=$(GRADE) -j $(TOP_THREADS) --out build/mirid_dpa/signoff_$(GRADE)
 
 # Supply bumps
 # The sign-off configuration lists the bumps' feed points, which bumps.tcl finds on the floorplan's
