@@ -98,6 +98,7 @@ include flow/grade.mk
 -include flow/mirid_dpa/top.mk
 -include tests/tests.mk
 -include tests/eco/eco.mk
+-include tests/egress_equiv/egress_equiv.mk
 -include flow/handoff.mk
 
 # Both levels from the sources to GDS, the sign-off command on each with --record, and the
