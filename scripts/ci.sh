@@ -44,6 +44,7 @@ name=tile-function;    step $name signoff_run signoff/dpa_tile.toml --only lock,
 name=top-function;     step $name signoff_run signoff/mirid_dpa.toml --only lock,design,bench,coverage,mutants --out build/ci/so_top_function
 name=bench-lanes3;     step $name make --no-print-directory bench-lanes3
 name=reset-x;          step $name make --no-print-directory reset-x
+name=egress-equiv;     step $name make --no-print-directory egress-equiv
 name=tile-flow;        step $name make --no-print-directory ci-flow
 name=top-early;        step $name make --no-print-directory ci-top-early
 

@@ -8,7 +8,7 @@ BENCH_RTL = rtl/common/mirid_pkg.sv rtl/common/dpa_clock_gate.sv $(sort $(wildca
 BENCH_MODELS = $(sort $(wildcard rtl/macros/*.sv)) \
                $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FILES = $(BENCH_RTL) $(BENCH_MODELS) tb/mirid_dpa_tb.sv
-BENCH_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+BENCH_VERILATOR = verilator --binary --assert --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -j $(BENCH_THREADS) --top-module mirid_dpa_tb -o bench
 
 .PHONY: model-test cases bench bench-lanes3
