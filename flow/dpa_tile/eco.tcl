@@ -38,6 +38,12 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Slew and capacitance on the extraction
+# Placement estimates can miss the wire of a long select net in the slices: at 893 ps one buffered
+# net of 97 loads in lane 2 routed to 363 ps of slew against the 320 ps limit. Repairing here
+# buffers such nets, and the changed nets are routed again below with the hold buffers.
+log_cmd repair_design -verbose
+
 # We want 5 ps of hold at the fast corner after extraction and repair to 6, because the nets that
 # the repair makes are timed on estimates until then. An aim of 7 ps reached 583 endpoints instead of
 # 253 and more than twice the area, within 0.4 points of the utilization limit.
