@@ -614,40 +614,83 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views for integration into
-``build/handoff/dpa_tile/`` and ``build/handoff/mirid_dpa/``. It works from
-the databases that passed sign-off in the same build (the tile's hold-ECO
-database and the top's final one), and first checks each against its
-sign-off report. ``make signoff`` ends with it, after the top's sign-off and
-the project's own checks. Each level gets:
+``build/handoff/dpa_tile/`` and ``build/handoff/mirid_dpa/``, for release
+1.1. One layout serves both speed grades of ``clk_core``, 1120 (893 ps) and
+1060 (943 ps), and each grade is signed off on it in a run of its own. The
+views come from the databases that passed sign-off in the same build (the
+tile's hold-ECO database and the top's final one). Before it writes anything,
+``make handoff`` holds each database, the constraints and the tile's views to
+the sign-off report of every grade, checks that each report is the run of
+its own grade, and checks that the runs of all grades extracted the same
+parasitics. ``make signoff`` ends with it, after the sign-off runs and the
+project's own checks.
 
-- the GDS, without metal fill (the top's names the SRAMs but has no layout
-  for them), and the LEF abstract,
-- a gate-level netlist without the fill, decap and tap cells, and one with
-  every cell and its supply pins,
-- SPEF at SS, TT and FF, copied from the sign-off command's extraction.
-  ASAP7 here has one set of extraction rules, so the three files of a level
-  are the same,
-- the SDC of each mode (``func`` and ``shift``) at each corner, as the
-  sign-off applies it, with the register that each port budget counts from
-  written out,
-- Liberty at SS, TT and FF, each written in a session with that corner
-  alone.
+The physical views are the same for both grades, so their names carry no
+grade. The timing views carry the grade after the level, and each is written
+in a session of its own at its grade, with its corner alone. For ``LEVEL``
+``dpa_tile`` or ``mirid_dpa``, ``GRADE`` 1120 or 1060, ``MODE`` ``func`` or
+``shift`` and ``CORNER`` ``ss``, ``tt`` or ``ff``:
+
+.. list-table:: Files of each level
+   :header-rows: 1
+
+   * - file
+     - grades
+     - contents
+   * - ``LEVEL.gds``
+     - both
+     - the layout without metal fill (the top's names the SRAMs but has no
+       layout for them)
+   * - ``LEVEL.lef``
+     - both
+     - the abstract
+   * - ``LEVEL.v``, ``LEVEL_physical.v``
+     - both
+     - the gate-level netlist without the fill, decap and tap cells, and one
+       with every cell and its supply pins
+   * - ``LEVEL_CORNER.spef``
+     - both
+     - the sign-off command's extraction. ASAP7 here has one set of
+       extraction rules, so the three files of a level are the same.
+   * - ``LEVEL_GRADE_CORNER.lib``
+     - its own
+     - the timing model, in a library named ``LEVEL_GRADE_CORNER``
+   * - ``LEVEL_GRADE_MODE_CORNER.sdc``
+     - its own
+     - the mode's constraints as the sign-off applies them, with the
+       register that each port budget counts from written out
+
+For example, the chip's functional timing of the 1120 grade at SS takes
+``mirid_dpa_1120_ss.lib`` with ``mirid_dpa_1120_func_ss.sdc``. Only the
+functional constraints depend on the grade, through the clock period. The
+shift mode runs at 10 ns in both.
 
 Each Liberty model states its clock pin's insertion delay in its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. For the top these
 arcs are set by ``flow/handoff/views.tcl`` to the insertion that it measures
-to every flop and SRAM, because ``write_timing_model`` left the tiles' own
-tree out of them. The models are written from the functional constraints with
-``scan_en`` left free, so they carry its arcs, and the chip's functional
-timing must hold ``scan_en`` at 0 itself.
+to every flop and SRAM, with each tile's own tree taken from the tile's
+model, because ``write_timing_model`` left the tiles' own tree out of them.
+An end of the range lies in a tile only where a tile flop is the earliest or
+latest sink. At TT on the rising edge, for example, both ends are flops of
+the top (248.7 and 284.8 ps), and the tiles' flops lie 0.2 ps and 0.4 ps
+inside them (``runs/handoff_grades.rst``). The hand-off's ``README.txt``
+names the sink at each end for every grade, corner and edge. The models are
+written from the functional constraints with ``scan_en`` left free, so they
+carry its arcs, and the chip's functional timing must hold ``scan_en`` at 0
+itself.
 
-``MANIFEST.tsv`` lists every file with its size, its sha256, the database it
-came from, what made it, the run and the commit. ``README.txt`` describes the
-views and says how to run the tile's bit-slice placement script
+``MANIFEST.tsv`` lists every file with the release, the grades it serves, its
+size, its sha256, the database it came from, what made it, the run and the
+commit. ``README.txt`` describes the views, gives each grade's sign-off
+verdict, and says how to run the tile's bit-slice placement script
 (``flow/dpa_tile/bitslice.tcl``) and the reference model (``model/``).
 ``make handoff-check``, the last step of ``make handoff``, holds the files to
-the manifest and reads each one in a tool. Nothing under ``build/handoff/`` is
-committed.
+the manifest and reads each one in a tool at every grade. It also checks that
+the period in each functional SDC is that of its grade, that each model's
+library names the grade of its file, and that the top's insertion at every
+grade, corner and edge spans its sinks, each tile pin counted at its arrival
+plus the tile's own insertion from the tile's model. Nothing under
+``build/handoff/`` is committed.
 
 ``make release`` runs the sign-off command with ``--release`` at both levels
 on the build that ``make signoff`` left.

@@ -8,6 +8,9 @@ GRADE ?= 1120
 GRADES := 1120 1060
 export GRADE
 
+# clk_core's period at each grade (ps), which the hand-off checks hold each grade's constraints to
+GRADE_PERIODS := 1120 893 1060 943
+
 # Study: a level's databases timed at a grade and their setup paths sorted by class
 # (scripts/grade_study.tcl). STUDY_FROM names the build whose databases are read.
 STUDY_FROM ?= build

@@ -1,8 +1,12 @@
-# One level, mode and corner from the hand-off files alone: Liberty, netlist, SPEF and SDC in OpenSTA
+# One level, grade, mode and corner from the hand-off files alone: Liberty, netlist, SPEF and SDC in OpenSTA
 source $::env(KIT)
 set handoff $::env(HANDOFF)
-if {![regexp {^(.+)_(func|shift)_(ss|tt|ff)$} $::env(CHECK_RUN) -> level mode corner]} {
-  error "CHECK_RUN $::env(CHECK_RUN) is not LEVEL_MODE_CORNER"
+if {![regexp {^(dpa_tile|mirid_dpa)_([0-9]+)_(func|shift)_(ss|tt|ff)$} $::env(CHECK_RUN) -> level grade mode corner]} {
+  error "CHECK_RUN $::env(CHECK_RUN) is not LEVEL_GRADE_MODE_CORNER"
+}
+set periods $::env(GRADE_PERIODS)
+if {![dict exists $periods $grade]} {
+  error "grade $grade is not among GRADE_PERIODS ($periods)"
 }
 set out [open $::env(CHECK_OUT) w]
 set failures 0
@@ -44,7 +48,7 @@ if {$level eq "mirid_dpa"} {
     foreach lib $kit(TOP_SRAM_LIBS) {
       read_liberty $lib
     }
-    read_liberty $handoff/dpa_tile/dpa_tile_$corner.lib
+    read_liberty $handoff/dpa_tile/dpa_tile_${grade}_$corner.lib
   }
 }
 quiet "netlist" {
@@ -55,7 +59,7 @@ quiet "SPEF" {
   read_spef $handoff/$level/${level}_$corner.spef
 }
 quiet "SDC" {
-  read_sdc $handoff/$level/${level}_${mode}_$corner.sdc
+  read_sdc $handoff/$level/${level}_${grade}_${mode}_$corner.sdc
 }
 
 # A driver without parasitics must drive nothing (an unread input or an unused tile output).
@@ -92,10 +96,21 @@ if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
   fail "partially annotated drivers: [lindex [regexp -inline {Found \d+ partially} $annotation] 0]"
 }
 
+# The functional clock runs at the grade's period. The shift clock is the same at every grade.
+set clock [get_clocks -quiet clk_core]
+set period none
+if {[llength $clock] != 1} {
+  fail "the SDC defines no clock clk_core"
+} else {
+  set period [format %.1f [get_property $clock period]]
+  if {$mode eq "func" && abs($period - [dict get $periods $grade]) > 0.001} {
+    fail "clk_core period $period ps, where grade $grade needs [dict get $periods $grade] ps"
+  }
+}
+
 # Figures, for the log only
-set clock [lindex [all_clocks] 0]
-note [format "%s %s %s: %d cells, clk_core period %.1f ps, %d unloaded drivers without parasitics" \
-  $level $mode $corner [llength [get_cells *]] [get_property $clock period] $unannotated]
+note [format "%s grade %s %s %s: %d cells, clk_core period %s ps, %d unloaded drivers without parasitics" \
+  $level $grade $mode $corner [llength [get_cells *]] $period $unannotated]
 note [format "worst setup slack %.1f ps, worst hold slack %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

@@ -1,4 +1,4 @@
-# One mode's constraints at one corner, as the sign-off applies them to this layout, in plain SDC
+# One mode's constraints at one grade and corner, as the sign-off applies them to this layout, in plain SDC
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
@@ -22,7 +22,8 @@ set mode [file rootname [file tail $::env(MODE_SDC)]]
 set design [[ord::get_db_block] getName]
 set corner [string toupper $::env(HANDOFF_CORNER)]
 set handle [open $::env(HANDOFF_SDC) w]
-puts $handle "# $design, $mode mode at $corner: constraints/$design/$mode.sdc on the hand-off layout and SPEF"
+puts $handle "# $design, grade $::env(GRADE), $mode mode at $corner: constraints/$design/$mode.sdc on the hand-off\
+  layout and SPEF"
 puts $handle "set_units -time ps -capacitance fF"
 puts -nonewline $handle $text
 close $handle

@@ -1,4 +1,4 @@
-"""Hand-off sources against their sign-off reports, the manifest and README, and the manifest's check."""
+"""Hand-off sources against each grade's sign-off report, the manifest and README, and the manifest's check."""
 
 import argparse
 import datetime
@@ -12,6 +12,10 @@ import textwrap
 
 HANDOFF = os.environ.get("HANDOFF", "build/handoff")
 WORK = os.environ.get("HANDOFF_WORK", "build/handoff_work")
+RELEASE = os.environ["HANDOFF_RELEASE"]
+GRADES = tuple(os.environ["HANDOFF_GRADES"].split())
+UNSIGNED = os.environ.get("HANDOFF_UNSIGNED", "0") == "1"
+PERIODS = dict(zip(*[iter(os.environ["GRADE_PERIODS"].split())] * 2))
 CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
 TILE_VIEWS = "build/dpa_tile/views"
@@ -19,21 +23,24 @@ LEVELS = {
     "dpa_tile": {
         "results": "build/dpa_tile/results/asap7/dpa_tile/eco",
         "logs": "build/dpa_tile/logs/asap7/dpa_tile/eco",
-        "signoff": "build/dpa_tile/signoff",
         "flow": "tile flow, eco variant (make dpa_tile-eco)",
     },
     "mirid_dpa": {
         "results": "build/mirid_dpa/results/asap7/mirid_dpa/base",
         "logs": "build/mirid_dpa/logs/asap7/mirid_dpa/base",
-        "signoff": "build/mirid_dpa/signoff",
         "flow": "top flow (make mirid_dpa-finish)",
     },
 }
 TILE_VIEWS_RUN = "make dpa_tile-views (flow/dpa_tile/views.tcl)"
-COLUMNS = ("file", "bytes", "sha256", "database", "made_by", "run", "commit", "note")
+COLUMNS = ("file", "release", "grades", "bytes", "sha256", "database", "made_by", "run", "commit", "note")
 PLACEMENT = ("flow/dpa_tile/bitslice.tcl", "flow/dpa_tile/geometry.tcl", "flow/dpa_tile/slices.tcl",
              "flow/dpa_tile/global_place.tcl")
 MODEL = ("model/mirid_model.py", "model/gen_cases.py", "model/test_mirid_model.py")
+
+SOURCES = os.path.join(WORK, "sources.txt")
+
+# The layout was built to the first grade, and the physical views are copied from its sign-off.
+BUILD_GRADE = GRADES[0] if GRADES else ""
 
 
 def sha256(path):
@@ -44,60 +51,105 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def report_path(level):
-    return os.path.join(LEVELS[level]["signoff"], "report.json")
+def signoff_folder(level, grade):
+    return f"build/{level}/signoff_{grade}"
+
+
+def report_path(level, grade):
+    return os.path.join(signoff_folder(level, grade), "report.json")
 
 
 def database(level):
     return os.path.join(LEVELS[level]["results"], "6_final.odb")
 
 
-def spef_source(level, corner):
-    return os.path.join(LEVELS[level]["signoff"], "parasitics", corner.upper() + ".spef")
+def spef_source(level, corner, grade=BUILD_GRADE):
+    return os.path.join(signoff_folder(level, grade), "parasitics", corner.upper() + ".spef")
+
+
+def extraction_digest(path):
+    """sha256 of a SPEF file without its *DATE line, so that two extractions of one layout compare equal."""
+    with open(path, "rb") as handle:
+        head = handle.read(4096)
+        rest = handle.read()
+    head, count = re.subn(rb'^\*DATE "[^"\n]*"\n', b"", head, count=1, flags=re.MULTILINE)
+    if count != 1:
+        raise ValueError(f"{path} has no *DATE line in its header")
+    return hashlib.sha256(head + rest).hexdigest()
+
+
+def grades_of(name):
+    """The grades that a hand-off file serves: the one in its name, or every grade for a physical view."""
+    match = re.match(r"^(?:dpa_tile|mirid_dpa)_(\d{4})_", os.path.basename(name))
+    return (match.group(1),) if match else GRADES
 
 
 # Sources
-# Each file a view is made from must be the one that its level's sign-off read, and both verdicts
-# must be PASS. The SPEF files are not among a report's inputs: the sign-off wrote them into the
-# folder of the same run, which it empties first.
+# Each file a view is made from must be the one that every grade's sign-off read, and each run
+# must be the sign-off of its own grade. The SPEF files are not among a report's inputs: the
+# sign-off wrote them into the folder of the same run, which it empties first, and the runs of
+# all grades must have extracted the same parasitics.
 def sources():
     tile = LEVELS["dpa_tile"]["results"]
     top = LEVELS["mirid_dpa"]["results"]
-    held = {
-        "dpa_tile": [database("dpa_tile"), f"{tile}/6_final.gds",
-                     "constraints/dpa_tile/func.sdc", "constraints/dpa_tile/shift.sdc"],
-        "mirid_dpa": [database("mirid_dpa"), f"{top}/6_final.gds",
-                      "constraints/mirid_dpa/func.sdc", "constraints/mirid_dpa/shift.sdc",
-                      report_path("dpa_tile"), f"{TILE_VIEWS}/dpa_tile.lef"]
-                     + [f"{TILE_VIEWS}/dpa_tile_{corner}.lib" for corner in CORNERS],
-    }
     failures = []
-    for level, paths in held.items():
-        path = report_path(level)
-        try:
-            with open(path) as handle:
-                content = json.load(handle)
-        except (OSError, ValueError) as error:
-            failures.append(f"{path}: {error}")
-            continue
-        if content.get("verdict") != "PASS":
-            failures.append(f"{path}: verdict {content.get('verdict')}, not PASS")
-        inputs = content.get("inputs", {})
-        for source in paths:
-            if source not in inputs:
-                failures.append(f"{source}: not among the inputs of {path}")
-            elif not os.path.exists(source):
-                failures.append(f"{source}: missing")
-            elif sha256(source) != inputs[source]:
-                failures.append(f"{source}: changed since {path} was written")
-            else:
-                print(f"{source}: as signed off in {path}")
+    notes = []
+    checked = GRADES
+    if not GRADES or any(grade not in PERIODS for grade in GRADES):
+        failures.append(f"HANDOFF_GRADES '{' '.join(GRADES)}' must name grades among {' '.join(PERIODS)}")
+        checked = ()
+    for grade in checked:
+        held = {
+            "dpa_tile": [database("dpa_tile"), f"{tile}/6_final.gds",
+                         "constraints/dpa_tile/func.sdc", "constraints/dpa_tile/shift.sdc"],
+            "mirid_dpa": [database("mirid_dpa"), f"{top}/6_final.gds",
+                          "constraints/mirid_dpa/func.sdc", "constraints/mirid_dpa/shift.sdc",
+                          report_path("dpa_tile", grade), f"{TILE_VIEWS}/dpa_tile.lef"]
+                         + [f"{TILE_VIEWS}/dpa_tile_{corner}.lib" for corner in CORNERS],
+        }
+        for level, paths in held.items():
+            path = report_path(level, grade)
+            try:
+                with open(path) as handle:
+                    content = json.load(handle)
+            except (OSError, ValueError) as error:
+                failures.append(f"{path}: {error}")
+                continue
+            if content.get("name") != f"{level}_{grade}":
+                failures.append(f"{path}: the run of {content.get('name')}, not of {level}_{grade}")
+            if content.get("verdict") != "PASS":
+                text = f"{path}: verdict {content.get('verdict')}, not PASS"
+                (notes if UNSIGNED else failures).append(text)
+            inputs = content.get("inputs", {})
+            for source in paths:
+                if source not in inputs:
+                    # A run that left checks out may not have read every source.
+                    text = f"{source}: not among the inputs of {path}"
+                    (notes if UNSIGNED and content.get("verdict") != "PASS" else failures).append(text)
+                elif not os.path.exists(source):
+                    failures.append(f"{source}: missing")
+                elif sha256(source) != inputs[source]:
+                    failures.append(f"{source}: changed since {path} was written")
+                else:
+                    print(f"{source}: as signed off in {path}")
+    for level in LEVELS:
         for corner in CORNERS:
-            if not os.path.exists(spef_source(level, corner)):
-                failures.append(f"{spef_source(level, corner)}: missing")
-    for failure in failures:
-        print("FAIL " + failure)
-    print("sources: " + ("FAIL" if failures else "PASS"))
+            digests = {}
+            for grade in checked:
+                try:
+                    digests[grade] = extraction_digest(spef_source(level, corner, grade))
+                except (OSError, ValueError) as error:
+                    failures.append(str(error))
+            if len(set(digests.values())) > 1:
+                failures.append(f"{level} {corner.upper()}: the grades' sign-offs extracted different parasitics "
+                                f"({', '.join(spef_source(level, corner, grade) for grade in digests)})")
+            elif digests:
+                print(f"{level} {corner.upper()}: one extraction in the sign-off of grades {' '.join(digests)}")
+    lines = [f"NOTE {note}" for note in notes] + [f"FAIL {failure}" for failure in failures]
+    lines.append("sources: " + ("FAIL" if failures else "PASS" if not notes else "PASS, not signed off at every grade"))
+    print("\n".join(lines))
+    with open(SOURCES, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
     return 1 if failures else 0
 
 
@@ -126,17 +178,60 @@ def scan_en_timed(path):
     return bool(match.group(1))
 
 
-def insertion(corner):
-    """{"rise": (early, late, skew, written early, written late), "fall": ...} in ps, from the top's views
-    session: the measured insertion and what write_timing_model had put in the clock tree path arcs."""
-    path = os.path.join(WORK, f"mirid_dpa_{corner}_insertion.tsv")
-    rows = {}
+NUMBER = re.compile(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?")
+
+
+def model_difference(path, other):
+    """How far two Liberty models differ but for their library names: None when their text differs
+    beyond the figures, else the number of figures that differ and the largest difference."""
+    parts = []
+    for name in (path, other):
+        with open(name) as handle:
+            text = re.sub(r"^library\s*\([^)]*\)", "library()", handle.read(), count=1, flags=re.MULTILINE)
+        parts.append((NUMBER.split(text), [float(value) for value in NUMBER.findall(text)]))
+    (words, figures), (other_words, other_figures) = parts
+    if words != other_words:
+        return None
+    differences = [abs(value - figure) for value, figure in zip(figures, other_figures) if value != figure]
+    return len(differences), max(differences, default=0.0)
+
+
+def difference_text(path, other):
+    difference = model_difference(path, other)
+    if difference is None:
+        return f"a different model from {other}"
+    count, largest = difference
+    if not count:
+        return f"the same model as {other} but for its library name"
+    if count == 1:
+        return f"the model of {other} but for its library name and one figure, which differs by {largest:.5f}"
+    return f"the model of {other} but for its library name and {count} figures, which differ by at most {largest:.5f}"
+
+
+INSERTION_COLUMNS = ("edge", "min_ps", "max_ps", "skew_ps", "min_sink", "max_sink", "min_inside_ps",
+                     "max_inside_ps", "written_min_ps", "written_max_ps")
+
+
+def insertion(grade, corner):
+    """{"rise": {column: value}, "fall": ...} from the top's views session: the measured insertion, the
+    earliest and latest sink with the tile's own insertion behind a tile pin, and what
+    write_timing_model had put in the clock tree path arcs."""
+    path = os.path.join(WORK, f"mirid_dpa_{grade}_{corner}_insertion.tsv")
     with open(path) as handle:
-        for line in handle.read().splitlines()[1:]:
-            edge, *values = line.split("\t")
-            rows[edge] = tuple(float(value) for value in values)
-    if set(rows) != {"rise", "fall"} or any(len(values) != 5 for values in rows.values()):
-        raise SystemExit(f"{path}: a rise and a fall row of five figures expected")
+        lines = [line.split("\t") for line in handle.read().splitlines()]
+    if not lines or tuple(lines[0]) != INSERTION_COLUMNS:
+        raise SystemExit(f"{path}: the header is not {' '.join(INSERTION_COLUMNS)}")
+    rows = {}
+    for fields in lines[1:]:
+        if len(fields) != len(INSERTION_COLUMNS):
+            raise SystemExit(f"{path}: a row of {len(fields)} fields")
+        row = dict(zip(INSERTION_COLUMNS, fields))
+        for column in INSERTION_COLUMNS:
+            if column.endswith("_ps"):
+                row[column] = float(row[column])
+        rows[row["edge"]] = row
+    if set(rows) != {"rise", "fall"}:
+        raise SystemExit(f"{path}: a rise and a fall row expected")
     return rows
 
 
@@ -170,6 +265,12 @@ def pair(values):
     return "%.1f/%.1f" % values
 
 
+def sink(row, side):
+    """The sink that sets one end of the top's insertion, with the tile's own part behind a tile pin."""
+    inside = row[f"{side}_inside_ps"]
+    return row[f"{side}_sink"] + (f" + {inside:.1f} ps in the tile" if inside else "")
+
+
 # Manifest
 def entries(run, signoffs):
     """Rows of (file, database, made_by, run, note), in the README's order."""
@@ -179,6 +280,7 @@ def entries(run, signoffs):
         here = os.path.join(HANDOFF, level)
         layout_log = f"flow/handoff/layout.tcl, log {logs}/handoff_layout.log"
 
+        # Physical views, one set for every grade
         if level == "dpa_tile":
             gds_note = "no metal fill"
         else:
@@ -199,37 +301,43 @@ def entries(run, signoffs):
 
         same = len({sha256(spef_source(level, corner)) for corner in CORNERS}) == 1
         spef_note = ("extract_parasitics with rcx_patterns.rules, the platform's one rule set; "
-                     + ("the same extraction for SS, TT and FF" if same else "an extraction of its own per corner"))
+                     + ("the same extraction for SS, TT and FF" if same else "an extraction of its own per corner")
+                     + "; the sign-off of every grade extracted the same")
         for corner in CORNERS:
             rows.append((f"{here}/{level}_{corner}.spef", odb, f"copy of {spef_source(level, corner)}",
-                         signoffs[level], spef_note))
+                         signoffs[BUILD_GRADE][level], spef_note))
 
-        for corner in CORNERS:
-            lib = f"{here}/{level}_{corner}.lib"
-            paths = clock_tree_paths(lib)
-            arcs = f"clock tree path arcs min {pair(paths['min'])} max {pair(paths['max'])} ps rise/fall"
-            if level == "dpa_tile":
-                rows.append((lib, odb, f"copy of {TILE_VIEWS}/dpa_tile_{corner}.lib", TILE_VIEWS_RUN,
-                             f"clk_core insertion to the flops, from its {arcs}"))
-                continue
-            measured = insertion(corner)
-            early = (measured["rise"][0], measured["fall"][0])
-            late = (measured["rise"][1], measured["fall"][1])
-            stated = paths["min"] + paths["max"]
-            if any(abs(value - figure) > 0.01 for value, figure in zip(stated, early + late)):
-                raise SystemExit(f"{lib}: the clock tree path arcs are not the measured insertion")
-            note = (f"clk_core insertion to every flop and SRAM, each tile's tree included, from its {arcs}, "
-                    f"set from the views session's measurement (write_timing_model had written min "
-                    f"{pair((measured['rise'][3], measured['fall'][3]))} max "
-                    f"{pair((measured['rise'][4], measured['fall'][4]))} ps)")
-            rows.append((lib, odb, f"flow/handoff/views.tcl, log {logs}/handoff_views_{corner}.log", run, note))
-
-        for mode in MODES:
+        # Timing views of each grade
+        for grade in GRADES:
             for corner in CORNERS:
-                rows.append((f"{here}/{level}_{mode}_{corner}.sdc", odb,
-                             f"flow/handoff/constraints.tcl from constraints/{level}/{mode}.sdc, "
-                             f"log {logs}/handoff_{mode}_{corner}.log", run,
-                             "port budgets against the register nearest the mean clock arrival at this corner"))
+                lib = f"{here}/{level}_{grade}_{corner}.lib"
+                paths = clock_tree_paths(lib)
+                arcs = f"clock tree path arcs min {pair(paths['min'])} max {pair(paths['max'])} ps rise/fall"
+                session = f"log {logs}/handoff_views_{grade}_{corner}.log"
+                if level == "dpa_tile":
+                    view = f"{TILE_VIEWS}/dpa_tile_{corner}.lib"
+                    rows.append((lib, odb, f"flow/dpa_tile/views.tcl at GRADE={grade}, {session}", run,
+                                 f"clk_core insertion to the flops, from its {arcs}; {difference_text(lib, view)}"))
+                    continue
+                measured = insertion(grade, corner)
+                stated = paths["min"] + paths["max"]
+                figures = (measured["rise"]["min_ps"], measured["fall"]["min_ps"],
+                           measured["rise"]["max_ps"], measured["fall"]["max_ps"])
+                if any(abs(value - figure) > 0.01 for value, figure in zip(stated, figures)):
+                    raise SystemExit(f"{lib}: the clock tree path arcs are not the measured insertion")
+                written = tuple(measured[edge][f"written_{side}_ps"] for side in ("min", "max")
+                                for edge in ("rise", "fall"))
+                note = (f"clk_core insertion to every flop and SRAM, each tile's tree included, from its {arcs}, "
+                        f"set from the views session's measurement (write_timing_model had written min "
+                        f"{pair(written[:2])} max {pair(written[2:])} ps)")
+                rows.append((lib, odb, f"flow/handoff/views.tcl at GRADE={grade}, {session}", run, note))
+
+            for mode in MODES:
+                for corner in CORNERS:
+                    rows.append((f"{here}/{level}_{grade}_{mode}_{corner}.sdc", odb,
+                                 f"flow/handoff/constraints.tcl at GRADE={grade} from constraints/{level}/{mode}.sdc, "
+                                 f"log {logs}/handoff_{grade}_{mode}_{corner}.log", run,
+                                 "port budgets against the register nearest the mean clock arrival at this corner"))
     return rows
 
 
@@ -237,29 +345,73 @@ def paragraphs(*texts):
     return "\n\n".join(textwrap.fill(" ".join(text.split()), 96) for text in texts)
 
 
-def readme_text(run, revision, signoffs, rows):
-    databases = "\n".join(f"  {level:9}  {database(level)}, sha256 {sha256(database(level))[:16]}\n"
-                          f"  {'':9}  {signoffs[level]}" for level in LEVELS)
-    views = "\n".join(f"  {os.path.relpath(row[0], HANDOFF):34} {os.path.getsize(row[0]):>11,} bytes" for row in rows)
+def compared(differences, same, other):
+    """A sentence on models that should be the same but for their library names."""
+    if any(difference is None for difference in differences):
+        return f"{other}, in more than their figures."
+    count = sum(difference[0] for difference in differences)
+    if not count:
+        return f"{same}, but for their library names."
+    largest = max(difference[1] for difference in differences)
+    return f"{same}, but for their library names and {count} figures that differ by at most {largest:.5f}."
+
+
+def readme_text(run, revision, signoffs, verdicts, rows):
+    grade_list = " and ".join(f"{grade} ({PERIODS[grade]} ps)" for grade in GRADES)
+    databases = "\n".join(f"  {level:9}  {database(level)}, sha256 {sha256(database(level))[:16]}" for level in LEVELS)
+    runs = "\n".join(f"  {grade:9}  {signoffs[grade][level]}" for grade in GRADES for level in LEVELS)
+    missing = [f"{level} at grade {grade} ({verdicts[grade][level]})" for grade in GRADES for level in LEVELS
+               if verdicts[grade][level] != "PASS"]
+    if missing:
+        standing = (f"NOT SIGNED OFF: the sign-off did not pass for {', '.join(missing)}. These views come from the "
+                    f"best routed databases, and the checks that failed or did not run stand in each run's "
+                    f"report.json. The sources check noted:")
+        with open(SOURCES) as handle:
+            noted = [line[5:] for line in handle.read().splitlines() if line.startswith("NOTE ")]
+        standing = paragraphs(standing) + "\n\n" + "\n".join(textwrap.fill(line, 96, initial_indent="  ",
+                                                                        subsequent_indent="    ") for line in noted)
+    else:
+        standing = paragraphs("Every grade passed sign-off at both levels.")
+    views = "\n".join(f"  {os.path.relpath(row[0], HANDOFF):36} {' '.join(grades_of(row[0])):10} "
+                      f"{os.path.getsize(row[0]):>11,} bytes" for row in rows)
     layers = {level: lef_layers(os.path.join(HANDOFF, level, f"{level}.lef")) for level in LEVELS}
     abstracts = "\n".join(f"  {level:9}  supply pins on {layers[level]['supply']}, blocked {layers[level]['blocked']}"
                           for level in LEVELS)
+    # The tile's models against the views that the top's sign-off read, and each grade's against the build grade's
+    tile_differences = [model_difference(os.path.join(HANDOFF, "dpa_tile", f"dpa_tile_{BUILD_GRADE}_{corner}.lib"),
+                                         f"{TILE_VIEWS}/dpa_tile_{corner}.lib") for corner in CORNERS]
+    grade_differences = [model_difference(os.path.join(HANDOFF, level, f"{level}_{grade}_{corner}.lib"),
+                                          os.path.join(HANDOFF, level, f"{level}_{BUILD_GRADE}_{corner}.lib"))
+                         for level in LEVELS for grade in GRADES[1:] for corner in CORNERS]
+    tile_text = compared(tile_differences, f"At grade {BUILD_GRADE} they are the models that the top's sign-off read",
+                         f"At grade {BUILD_GRADE} they differ from the models that the top's sign-off read")
+    grades_text = compared(grade_differences, "The models of each grade are those of the others",
+                           "The models of the grades differ")
 
     # Insertion
-    table = ["  corner  level      rise early  rise late  rise skew  fall early  fall late  fall skew"]
+    table = ["  grade  corner  level      rise early  rise late  rise skew  fall early  fall late  fall skew"]
+    sinks = ["  grade  corner  edge  earliest                                     latest"]
+    for grade in GRADES:
+        for corner in CORNERS:
+            for level in LEVELS:
+                paths = clock_tree_paths(os.path.join(HANDOFF, level, f"{level}_{grade}_{corner}.lib"))
+                (rise_early, fall_early), (rise_late, fall_late) = paths["min"], paths["max"]
+                table.append(f"  {grade:5}  {corner.upper():6}  {level:9}  {rise_early:10.1f}  {rise_late:9.1f}  "
+                             f"{rise_late - rise_early:9.1f}  {fall_early:10.1f}  {fall_late:9.1f}  "
+                             f"{fall_late - fall_early:9.1f}")
+            measured = insertion(grade, corner)
+            for edge in ("rise", "fall"):
+                sinks.append(f"  {grade:5}  {corner.upper():6}  {edge:4}  {sink(measured[edge], 'min'):44} "
+                             f"{sink(measured[edge], 'max')}")
+    written = []
     for corner in CORNERS:
-        for level in LEVELS:
-            paths = clock_tree_paths(os.path.join(HANDOFF, level, f"{level}_{corner}.lib"))
-            (rise_early, fall_early), (rise_late, fall_late) = paths["min"], paths["max"]
-            table.append(f"  {corner.upper():6}  {level:9}  {rise_early:10.1f}  {rise_late:9.1f}  "
-                         f"{rise_late - rise_early:9.1f}  {fall_early:10.1f}  {fall_late:9.1f}  "
-                         f"{fall_late - fall_early:9.1f}")
-    written = ", ".join(f"{pair((insertion(corner)['rise'][3], insertion(corner)['rise'][4]))} ps at {corner.upper()}"
-                        for corner in CORNERS)
+        rise = insertion(BUILD_GRADE, corner)["rise"]
+        written.append(f"{pair((rise['written_min_ps'], rise['written_max_ps']))} ps at {corner.upper()}")
+    written = ", ".join(written)
 
     # Scan
-    timed = {level: all(scan_en_timed(os.path.join(HANDOFF, level, f"{level}_{corner}.lib")) for corner in CORNERS)
-             for level in LEVELS}
+    timed = {level: all(scan_en_timed(os.path.join(HANDOFF, level, f"{level}_{grade}_{corner}.lib"))
+                        for grade in GRADES for corner in CORNERS) for level in LEVELS}
     if all(timed.values()):
         scan_text = "The views of both levels leave scan_en free, so their models carry the scan arcs as well."
     elif timed["mirid_dpa"]:
@@ -271,29 +423,45 @@ def readme_text(run, revision, signoffs, rows):
     pinned = "\n".join(f"  {path:28} git blob {git('rev-parse', 'HEAD:' + path)[:12]}, sha256 {sha256(path)[:16]}"
                        for path in PLACEMENT + MODEL)
     same = all(len({sha256(spef_source(level, corner)) for corner in CORNERS}) == 1 for level in LEVELS)
+    example = GRADES[0]
 
-    return f"""Mirid-DPA hand-off views
+    return f"""Mirid-DPA hand-off views, release {RELEASE}
 
 {paragraphs(f'''These are the views of dpa_tile, the hardened tile, and of mirid_dpa, the array that holds
-eight of them, made by {run} at commit {revision}. Every view comes from the databases that
-passed sign-off:''')}
+eight of them, for release {RELEASE}, made by {run} at commit {revision}. One layout serves
+both speed grades of clk_core, {grade_list}. Every view comes from these databases:''')}
 
 {databases}
 
-{paragraphs('''MANIFEST.tsv lists every file with its size, its sha256, the database it came from, what made
-it and in which run. `make handoff-check` holds the files to the manifest and reads each one in a
-tool.''')}
+{paragraphs('''Each grade was signed off on them in a run of its own:''')}
 
-Views
+{runs}
+
+{standing}
+
+{paragraphs('''MANIFEST.tsv lists every file with the release, the grades it serves, its size, its sha256,
+the database it came from, what made it and in which run. `make handoff-check` holds the files to
+the manifest and reads each one in a tool, at every grade.''')}
+
+Files and grades
+
+{paragraphs(f'''The physical views (GDS, LEF, netlists and SPEF) are those of the one layout, so they serve
+every grade and their names carry none. The timing views are written at each grade, in a session
+of their own for every grade, mode and corner, and carry the grade after the level:
+LEVEL_GRADE_CORNER.lib and LEVEL_GRADE_MODE_CORNER.sdc, for example mirid_dpa_{example}_ss.lib and
+mirid_dpa_{example}_func_ss.sdc. Only the functional constraints depend on the grade, through
+clk_core's period. The shift mode runs at 10 ns at every grade.''')}
 
 {views}
 
-{paragraphs('''Each level has its GDS, its LEF abstract, a netlist for timing and simulation (no fill, decap
-or tap cells, no supply pins), a physical netlist with every cell and its supply pins, SPEF, Liberty
-at SS, TT and FF, and the SDC of both modes (func and shift) at each corner. The tile's LEF and
-Liberty are the views that the top's own sign-off read, and its GDS is the one merged into the
-top's. The SRAMs (fakeram) have no layout in the kit, so the top's GDS names their cells without
-drawing them. Each abstract blocks every layer it uses over the whole block:''')}
+{paragraphs(f'''Each level has its GDS, its LEF abstract, a netlist for timing and simulation (no fill, decap
+or tap cells, no supply pins), a physical netlist with every cell and its supply pins, SPEF at SS, TT
+and FF, and for each grade Liberty at SS, TT and FF and the SDC of both modes (func and shift) at
+each corner. The tile's LEF is the view that the top's own sign-off read, and its GDS is the one
+merged into the top's. The tile's Liberty models are written by the tile's own view script at each
+grade. {tile_text} {grades_text} The SRAMs
+(fakeram) have no layout in the kit, so the top's GDS names their cells without drawing them. Each
+abstract blocks every layer it uses over the whole block:''')}
 
 {abstracts}
 
@@ -302,13 +470,14 @@ Parasitics
 {paragraphs(f'''ASAP7 in this platform has one set of extraction rules. The sign-off extracted each routed
 layout with OpenROAD's extract_parasitics and rcx_patterns.rules and wrote a SPEF for each of its
 corners. {"The three files of a level are the same, so the corners differ in their cells alone." if same
-else "The files of a level differ between corners."}''')}
+else "The files of a level differ between corners."} The sign-off runs of all grades extracted the same
+parasitics, and these files are the copies from the run of grade {BUILD_GRADE}.''')}
 
 Constraints
 
 {paragraphs('''The project's SDC sets each port budget against the register nearest the mean clock arrival,
-which it measures on the layout. Each file here is that SDC as the sign-off applies it at one
-corner, written out by write_sdc with the reference register resolved, so it needs none of the
+which it measures on the layout. Each file here is that SDC as the sign-off applies it at one grade
+and corner, written out by write_sdc with the reference register resolved, so it needs none of the
 project's scripts.''', f'''The Liberty models take the functional constraints without port drivers.
 {scan_text} Chip-level functional timing must hold scan_en at 0 itself.''')}
 
@@ -320,7 +489,15 @@ Clock insertion from clk_core (ps, without source latency or OCV derate)
 flops. The top's were measured in the session that wrote its model, to every flop and SRAM clock
 pin, each tile's own tree from its view included, and replace the arcs that write_timing_model
 wrote: it ends an arc at a tile pin whenever a tile flop is the earliest or latest sink, and so
-gave rise early and late {written}.''')}
+gave rise early and late {written} at grade {BUILD_GRADE}. The earliest and latest sinks of the top
+were:''')}
+
+{chr(10).join(sinks)}
+
+{paragraphs('''A sink in a tile is its clock pin plus the tile's own insertion from the tile's model.
+Where both ends are the top's own flops, the tiles' flops lie inside the range.
+`make handoff-check` holds every end of the top's range to its sinks again from the hand-off
+files.''')}
 
 Placement script
 
@@ -363,10 +540,17 @@ def write():
     run = "make handoff " + datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%dT%H:%M:%SZ")
     revision = commit()
     signoffs = {}
-    for level in LEVELS:
-        with open(report_path(level)) as handle:
-            verdict = json.load(handle)["verdict"]
-        signoffs[level] = f"signoff run signoff/{level}.toml, {verdict}, report.json {sha256(report_path(level))[:12]}"
+    verdicts = {}
+    for grade in GRADES:
+        for level in LEVELS:
+            path = report_path(level, grade)
+            with open(path) as handle:
+                verdict = json.load(handle)["verdict"]
+            if verdict != "PASS" and not UNSIGNED:
+                raise SystemExit(f"{path}: verdict {verdict}, and HANDOFF_UNSIGNED is not 1")
+            verdicts.setdefault(grade, {})[level] = verdict
+            signoffs.setdefault(grade, {})[level] = (f"signoff run signoff/{level}.toml -D grade={grade}, {verdict}, "
+                                                     f"report.json {sha256(path)[:12]}")
 
     present = {os.path.join(folder, name) for folder, _, names in os.walk(HANDOFF) for name in names}
     present -= {os.path.join(HANDOFF, "MANIFEST.tsv"), os.path.join(HANDOFF, "README.txt")}
@@ -378,21 +562,22 @@ def write():
 
     readme = os.path.join(HANDOFF, "README.txt")
     with open(readme, "w") as handle:
-        handle.write(readme_text(run, revision, signoffs, rows))
+        handle.write(readme_text(run, revision, signoffs, verdicts, rows))
     rows.append((readme, "", "flow/handoff/manifest.py", run, ""))
 
     with open(os.path.join(HANDOFF, "MANIFEST.tsv"), "w") as handle:
         handle.write("\t".join(COLUMNS) + "\n")
         for file, odb, made_by, made_in, note in rows:
-            fields = (os.path.relpath(file, HANDOFF), str(os.path.getsize(file)), sha256(file), odb, made_by,
-                      made_in, revision, note)
+            fields = (os.path.relpath(file, HANDOFF), RELEASE, " ".join(grades_of(file)), str(os.path.getsize(file)),
+                      sha256(file), odb, made_by, made_in, revision, note)
             handle.write("\t".join(fields) + "\n")
-    print(f"manifest: {len(rows)} files, {run}, commit {revision}")
+    print(f"manifest: {len(rows)} files, release {RELEASE}, grades {' '.join(GRADES)}, {run}, commit {revision}")
     return 0
 
 
 # Check
-# Every listed file is there with its size and sha256, and nothing else is.
+# Every listed file is there with its size and sha256, and nothing else is. Each row states this
+# release, and the grades that the file's name gives it.
 def check(out):
     lines = []
     path = os.path.join(HANDOFF, "MANIFEST.tsv")
@@ -411,10 +596,15 @@ def check(out):
         if len(fields) != len(COLUMNS):
             lines.append(f"FAIL {path}: a row of {len(fields)} fields, {fields[0]}")
             continue
-        name, size, digest = fields[:3]
+        name, release, grades, size, digest = fields[:5]
         listed.add(name)
         file = os.path.join(HANDOFF, name)
-        if not os.path.exists(file):
+        if release != RELEASE:
+            lines.append(f"FAIL {name}: release {release}, not {RELEASE}")
+        elif grades.split() != list(grades_of(name)) or any(grade not in GRADES for grade in grades_of(name)):
+            lines.append(f"FAIL {name}: grades '{grades}', where its name gives '{' '.join(grades_of(name))}' "
+                         f"of the grades {' '.join(GRADES)}")
+        elif not os.path.exists(file):
             lines.append(f"FAIL {name}: missing")
         elif str(os.path.getsize(file)) != size or sha256(file) != digest:
             lines.append(f"FAIL {name}: size or sha256 differs from the manifest")
@@ -426,7 +616,7 @@ def check(out):
             if relative != "MANIFEST.tsv" and relative not in listed:
                 lines.append(f"FAIL {relative}: not in the manifest")
     failures = sum(line.startswith("FAIL") for line in lines)
-    lines.append(f"{len(listed)} files listed, {failures} failures")
+    lines.append(f"{len(listed)} files listed, release {RELEASE}, grades {' '.join(GRADES)}, {failures} failures")
     lines.append("verdict " + ("FAIL" if failures else "PASS"))
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)

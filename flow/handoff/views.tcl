@@ -1,4 +1,4 @@
-# mirid_dpa timing model at one corner, in a session with that corner alone
+# mirid_dpa timing model at one grade and corner, in a session with that corner alone
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
@@ -13,7 +13,7 @@ set_clock_latency -source 0 [all_clocks]
 set view $::env(VIEW_NAME)
 set model $::env(HANDOFF_LIB)
 write_timing_model -library_name mirid_dpa_$view -cell_name mirid_dpa $model
-utl::info FLW 990 "Wrote the $::env(CORNERS) timing model [file tail $model]."
+utl::info FLW 990 "Wrote the $::env(CORNERS) timing model [file tail $model] at grade $::env(GRADE)."
 
 # Insertion to every flop and SRAM, each tile's own tree from its view included, without the OCV
 # derate as in the model's clock tree path arcs
@@ -22,13 +22,34 @@ sta::redirect_string_begin
 report_clock_latency -include_internal_latency -digits 5
 set report [sta::redirect_string_end]
 puts $report
+
+# Each edge's block names the earliest and latest sink. The report adds an internal latency line,
+# the tile's own insertion from its view, only when an end is a tile pin. Where both ends are the
+# top's own flops, as on the rising edge at TT, it has none, and the tiles still count.
 set insertion {}
 foreach edge {rise fall} {
-  set pattern "$edge -> $edge\n.*?\n\\s*(\[0-9.\]+)\\s+(\[0-9.\]+) latency\n\\s*(\[0-9.\]+) skew"
-  if {![regexp $pattern $report -> early late skew]} {
+  if {![regexp "(?:^|\n)$edge -> $edge\n((?:\[^\n\]+\n)+)" $report -> block]} {
     utl::error FLW 991 "No $edge edge latency in the clock latency report."
   }
-  dict set insertion $edge [list $early $late $skew]
+  set sinks {}
+  set inside {0 0}
+  set total {}
+  set skew {}
+  foreach line [split $block \n] {
+    if {[regexp {^\s*([-0-9.]+)\s+network latency (\S+)$} $line -> value pin]} {
+      lappend sinks $pin
+    } elseif {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+) internal clock latency$} $line -> early late]} {
+      set inside [list $early $late]
+    } elseif {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $line -> early late]} {
+      set total [list $early $late]
+    } elseif {[regexp {^\s*([-0-9.]+) skew$} $line -> value]} {
+      set skew $value
+    }
+  }
+  if {[llength $sinks] != 2 || ![llength $total] || $skew eq ""} {
+    utl::error FLW 996 "The $edge edge of the clock latency report did not read as expected."
+  }
+  dict set insertion $edge [list {*}$total $skew {*}$sinks {*}$inside]
 }
 
 # Clock tree path arcs
@@ -39,7 +60,8 @@ set handle [open $model]
 set text [read $handle]
 close $handle
 set table [open $::env(HANDOFF_INSERTION) w]
-puts $table "edge\tmin_ps\tmax_ps\tskew_ps\twritten_min_ps\twritten_max_ps"
+puts $table [join {edge min_ps max_ps skew_ps min_sink max_sink min_inside_ps max_inside_ps written_min_ps \
+  written_max_ps} \t]
 set written {}
 set arc {(timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")([0-9.]+)}
 append arc {("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")([0-9.]+)(")}

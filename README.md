@@ -118,17 +118,34 @@ Open, and thin:
 
 `make handoff` builds every view from the signed-off databases (the tile's
 hold-ECO database and the top's final one) into `build/handoff/`, and
-`make signoff` ends with it. For each of `dpa_tile` and `mirid_dpa` it
-writes the GDS, the LEF (the top's with its M9 supply pins and obstructions
-up to M9), the gate-level netlist with and without physical cells, SPEF at
-SS, TT and FF, the SDC of each mode at each corner as the sign-off applies
-it, and Liberty at SS, TT and FF, each written in a session with its corner
-alone and stating the clock pin's insertion delay. `MANIFEST.tsv` lists each
-file with its run, commit, source database and checksum, and `README.txt`
+`make signoff` ends with it. The views are those of release 1.1, and one
+layout serves both speed grades in `GRADES` (1120 and 1060). For each of
+`dpa_tile` and `mirid_dpa` the physical views keep plain names: the GDS, the
+LEF (the top's with its M9 supply pins and obstructions up to M9), the
+gate-level netlist with and without physical cells, and SPEF at SS, TT and
+FF. The timing views carry the grade after the level. Each grade gets
+Liberty at SS, TT and FF (`LEVEL_GRADE_CORNER.lib`, for example
+`mirid_dpa_1120_ss.lib`) and the SDC of each mode at each corner as the
+sign-off applies it (`LEVEL_GRADE_MODE_CORNER.sdc`, for example
+`mirid_dpa_1120_func_ss.sdc`). Each of these files is written in a session
+of its own, at its grade and with its corner alone, and each Liberty model
+states the clock pin's insertion delay.
+
+Before it writes a view, `make handoff` holds the databases, constraints and
+tile views to the sign-off report of every grade
+(`build/LEVEL/signoff_GRADE/report.json`, the run of `LEVEL_GRADE`), and
+the SPEF of every grade's run to one another. A verdict other than PASS
+stops it unless `HANDOFF_UNSIGNED=1` is given, and `README.txt` then states
+each verdict. `MANIFEST.tsv` lists each file with the release, the grades it
+serves, its run, commit, source database and checksum, and `README.txt`
 names the placement script (`flow/dpa_tile/bitslice.tcl` with the S3 hook
 `flow/dpa_tile/global_place.tcl`) and the reference model with how to run
-them. `make handoff-check` reads every view back. The chip team's notes are
-in `doc/integration.rst`.
+them. `make handoff-check` reads every view back at every grade. Among other
+things it holds each functional SDC to its grade's clock period and the top
+model's clock insertion at each grade, corner and edge to its sinks, each
+tile's own tree taken from the tile's model. For both grades `make handoff`
+took 3 minutes on 4 threads (`runs/handoff_grades.rst`). The chip team's
+notes are in `doc/integration.rst`.
 
 ## Building and testing
 
