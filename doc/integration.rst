@@ -674,7 +674,11 @@ An end of the range lies in a tile only where a tile flop is the earliest or
 latest sink. At TT on the rising edge, for example, both ends are flops of
 the top (248.7 and 284.8 ps), and the tiles' flops lie 0.2 ps and 0.4 ps
 inside them (``runs/handoff_grades.rst``). The hand-off's ``README.txt``
-names the sink at each end for every grade, corner and edge. The models are
+names the sink at each end for every grade, corner and edge. The tile's model
+states its own tree for an ideal clock edge at its pin, while the tile pins
+see 7.8 to 12.7 ps of transition in the block. Timed flat, the latest flop is
+therefore a tile's at every corner and edge, 1.9 to 3.5 ps after the model's
+latest figure (``runs/handoff_grades.rst``). The models are
 written from the functional constraints with ``scan_en`` left free, so they
 carry its arcs, and the chip's functional timing must hold ``scan_en`` at 0
 itself.

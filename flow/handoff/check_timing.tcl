@@ -102,8 +102,9 @@ set period none
 if {[llength $clock] != 1} {
   fail "the SDC defines no clock clk_core"
 } else {
-  set period [format %.1f [get_property $clock period]]
-  if {$mode eq "func" && abs($period - [dict get $periods $grade]) > 0.001} {
+  set value [get_property $clock period]
+  set period [format %.1f $value]
+  if {$mode eq "func" && abs($value - [dict get $periods $grade]) > 0.001} {
     fail "clk_core period $period ps, where grade $grade needs [dict get $periods $grade] ps"
   }
 }

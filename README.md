@@ -144,7 +144,7 @@ them. `make handoff-check` reads every view back at every grade. Among other
 things it holds each functional SDC to its grade's clock period and the top
 model's clock insertion at each grade, corner and edge to its sinks, each
 tile's own tree taken from the tile's model. For both grades `make handoff`
-took 3 minutes on 4 threads (`runs/handoff_grades.rst`). The chip team's
+took 178 s on 4 threads (`runs/handoff_grades.rst`). The chip team's
 notes are in `doc/integration.rst`.
 
 ## Building and testing
