@@ -52,6 +52,9 @@ HANDOFF_FILES = \
     $(foreach name,$(HANDOFF_TIMING_NAMES),$(HANDOFF)/$(level)/$(level)_$(name).lib) \
     $(foreach name,$(HANDOFF_SDC_NAMES),$(HANDOFF)/$(level)/$(level)_$(name).sdc))
 
+# The top's insertion timed flat at each corner, for the clock tree path arcs of its models
+HANDOFF_FLAT = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat_$(corner).tsv)
+
 # Grade, mode and corner of a stem such as 1120_func_ss or 1120_ss
 handoff_grade = $(firstword $(subst _, ,$(1)))
 handoff_mode = $(word 2,$(subst _, ,$(1)))
@@ -68,7 +71,8 @@ handoff:
 	$(HANDOFF_MANIFEST) write
 	$(MAKE) --no-print-directory -j $(HANDOFF_THREADS) handoff-check
 
-handoff-views: $(HANDOFF_FILES)
+# The flat sessions come first, so that they start as soon as the netlists are written.
+handoff-views: $(HANDOFF_FLAT) $(HANDOFF_FILES)
 
 # Copies
 # No rule names a database or a tile view as a prerequisite, since make would rebuild it through
@@ -100,12 +104,23 @@ $(HANDOFF_TILE)/dpa_tile_%.lib:
 	$(HANDOFF_TILE_RUN) GRADE=$(call handoff_grade,$*) RUN_SCRIPT=$(CURDIR)/flow/dpa_tile/views.tcl \
 	  RUN_LOG_NAME_STEM=handoff_views_$* CORNERS=$(VIEW_CORNER_$(call handoff_corner,$*)) VIEW_NAME=$* \
 	  VIEWS_DIR=$(CURDIR)/$(HANDOFF_TILE) VIEWS_SDC=$(CURDIR)/constraints/dpa_tile/views.sdc
-$(HANDOFF_TOP)/mirid_dpa_%.lib: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/mirid_dpa_$(corner).spef)
+$(HANDOFF_TOP)/mirid_dpa_%.lib: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/mirid_dpa_$(corner).spef) \
+                                $(HANDOFF_FLAT)
 	$(HANDOFF_TOP_RUN) GRADE=$(call handoff_grade,$*) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/views.tcl \
 	  RUN_LOG_NAME_STEM=handoff_views_$* CORNERS=$(VIEW_CORNER_$(call handoff_corner,$*)) VIEW_NAME=$* \
 	  VIEWS_SDC=$(CURDIR)/constraints/mirid_dpa/views.sdc \
 	  HANDOFF_SPEF=$(CURDIR)/$(HANDOFF_TOP)/mirid_dpa_$(call handoff_corner,$*).spef HANDOFF_LIB=$(CURDIR)/$@ \
+	  HANDOFF_FLAT=$(CURDIR)/$(HANDOFF_WORK)/flat_$(call handoff_corner,$*).tsv \
 	  HANDOFF_INSERTION=$(CURDIR)/$(HANDOFF_WORK)/mirid_dpa_$*_insertion.tsv
+
+# Flat insertion: both levels' hand-off netlists and SPEF, the tile's under every tile instance, one
+# corner a session. The clock network does not depend on the period, so the build grade's serves
+# every grade.
+$(HANDOFF_WORK)/flat_%.tsv: $(HANDOFF_WORK)/kit.tcl $(HANDOFF_TILE)/dpa_tile.v $(HANDOFF_TOP)/mirid_dpa.v \
+                            $(HANDOFF_TILE)/dpa_tile_%.spef $(HANDOFF_TOP)/mirid_dpa_%.spef
+	HANDOFF=$(HANDOFF) KIT=$< HANDOFF_CORNER=$* GRADE=$(HANDOFF_BUILD_GRADE) GRADE_PERIODS="$(GRADE_PERIODS)" \
+	  FLAT_OUT=$@ $(HANDOFF_STA) flow/handoff/flat_insertion.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { tail -n 5 $(@:.tsv=.log); exit 1; }
 
 # Each mode's constraints at each grade and corner, as the sign-off applies them
 define handoff_sdc
@@ -123,7 +138,7 @@ $(HANDOFF_TOP)/mirid_dpa_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TO
 # Checks
 # The manifest against the files, then every file read by a tool: the LEF and the netlists with their
 # cells in OpenROAD, Liberty, netlist, SPEF and SDC together in OpenSTA for every grade, mode and
-# corner, the top model's insertion against its sinks, and the GDS in KLayout. Each check writes
+# corner, the top model's insertion against its sinks timed flat, and the GDS in KLayout. Each check writes
 # its verdict line; one that stops without it fails.
 HANDOFF_CHECKS = $(HANDOFF_WORK)/check/manifest.txt $(HANDOFF_WORK)/check/lef.txt $(HANDOFF_WORK)/check/gds.txt \
   $(HANDOFF_WORK)/check/liberty.txt $(foreach level,dpa_tile mirid_dpa,$(HANDOFF_WORK)/check/physical_$(level).txt \

@@ -1,4 +1,4 @@
-# The top model's clock insertion at one grade and corner against every sink, from the hand-off files alone (sta)
+# The top model's clock insertion at one grade and corner against every sink timed flat, from the hand-off files alone (sta)
 source $::env(KIT)
 set handoff $::env(HANDOFF)
 if {![regexp {^([0-9]+)_(ss|tt|ff)$} $::env(CHECK_RUN) -> grade corner]} {
@@ -20,8 +20,10 @@ proc finish {} {
   exit
 }
 
-# The model's arcs are written to 0.00001 ps, and both sessions time the same netlist and SPEF.
-set tolerance 0.01
+# The views take their arcs from a flat session on the same netlists and SPEF, but with the clock
+# alone where this check reads the hand-off SDC. Half a picosecond stays well inside the 1.3 to
+# 3.5 ps by which an arc timed with the tiles as their models misses the flops.
+set tolerance 0.5
 
 # Clock tree path arcs of a model, as {min {rise fall} max {rise fall}} in ps
 proc tree_arcs {file} {
@@ -44,18 +46,14 @@ proc tree_arcs {file} {
 
 # Inputs
 set model_file $handoff/mirid_dpa/mirid_dpa_${grade}_$corner.lib
-set tile_file $handoff/dpa_tile/dpa_tile_${grade}_$corner.lib
 set sdc_file $handoff/mirid_dpa/mirid_dpa_${grade}_func_$corner.sdc
-if {[catch {
-  set model [tree_arcs $model_file]
-  set tile [tree_arcs $tile_file]
-} message]} {
+if {[catch {set model [tree_arcs $model_file]} message]} {
   fail $message
   finish
 }
 
 # The model counts from the clk_core pin with no driver and without the OCV derate, as the views
-# session measures it. The SDC's driver on that pin is therefore left out, and the derate removed.
+# measure it. The SDC's driver on that pin is therefore left out, and the derate removed.
 set handle [open $sdc_file]
 set lines [split [read $handle] \n]
 close $handle
@@ -70,39 +68,53 @@ set handle [open $sdc w]
 puts $handle [join [lreplace $lines [lindex $dropped 0] [lindex $dropped 0]] \n]
 close $handle
 
+# Both levels' netlists, the tile's under every tile instance, and each level's parasitics
 set lists {ss SLOW_LIB_FILES tt TYPICAL_LIB_FILES ff FAST_LIB_FILES}
 suppress_msg 1212
 if {[catch {
-  foreach lib [concat $kit([dict get $lists $corner]) $kit(TOP_SRAM_LIBS) [list $tile_file]] {
+  foreach lib [concat $kit([dict get $lists $corner]) $kit(TOP_SRAM_LIBS)] {
     read_liberty $lib
   }
+  read_verilog $handoff/dpa_tile/dpa_tile.v
   read_verilog $handoff/mirid_dpa/mirid_dpa.v
   link_design mirid_dpa
+  set tiles [lmap tile [get_cells -filter "ref_name == dpa_tile" *] {
+    if {![get_property $tile is_hierarchical]} continue
+    get_full_name $tile
+  }]
   read_spef $handoff/mirid_dpa/mirid_dpa_$corner.spef
+  foreach tile $tiles {
+    read_spef -path $tile $handoff/dpa_tile/dpa_tile_$corner.spef
+  }
   read_sdc $sdc
 } message]} {
   fail $message
   finish
 }
+if {[llength $tiles] != 8} {
+  fail "[llength $tiles] of the 8 tile instances hold the tile netlist"
+  finish
+}
 unset_timing_derate
 set period [get_property [get_clocks clk_core] period]
-note [format "grade %s, %s: clk_core period %.1f ps; the tile model's own insertion %s (min rise/fall, max rise/fall)" \
-  $grade [string toupper $corner] $period [concat {*}[dict values $tile]]]
+note [format "grade %s, %s: clk_core period %.1f ps; flat, with the tile netlist under %s" \
+  $grade [string toupper $corner] $period [join $tiles {, }]]
 
 # Sinks
-# Each register clock pin at its arrival, and each tile pin at its arrival plus the tile's own
-# insertion for that edge from the tile's model. The falling edge counts from half the period.
+# Every flop and SRAM clock pin of both levels at its arrival. The falling edge counts from half the
+# period.
 set sinks [all_registers -edge_triggered -clock_pins]
-set tiles [llength [lsearch -all [lmap pin $sinks {get_property [get_cells -of_objects $pin] ref_name}] dpa_tile]]
-if {$tiles != 8 || [llength $sinks] <= 8} {
-  fail "[llength $sinks] register clock pins, $tiles of them on tiles: expected the 8 tiles and the top's own"
+set owners [lmap pin $sinks {expr {[lindex [split [get_full_name $pin] /] 0] in $tiles ? "tile" : "top"}}]
+set in_tiles [llength [lsearch -all -exact $owners tile]]
+if {!$in_tiles || $in_tiles == [llength $sinks]} {
+  fail "[llength $sinks] register clock pins, $in_tiles of them in the tiles: expected both the tiles' and the top's own"
   finish
 }
 foreach edge {rise fall} column {0 1} {
   set origin [expr {$edge eq "rise" ? 0.0 : $period / 2.0}]
   set earliest {top {} tile {}}
   set latest {top {} tile {}}
-  foreach pin $sinks {
+  foreach pin $sinks owner $owners {
     set name [get_full_name $pin]
     set early [get_property $pin arrival_min_$edge]
     set late [get_property $pin arrival_max_$edge]
@@ -113,23 +125,11 @@ foreach edge {rise fall} column {0 1} {
     }
     set early [expr {$early - $origin}]
     set late [expr {$late - $origin}]
-    set owner top
-    set early_name $name
-    set late_name $name
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "dpa_tile"} {
-      set owner tile
-      set own_early [lindex [dict get $tile min] $column]
-      set own_late [lindex [dict get $tile max] $column]
-      set early_name [format "%s (%.2f + %.2f own)" $name $early $own_early]
-      set late_name [format "%s (%.2f + %.2f own)" $name $late $own_late]
-      set early [expr {$early + $own_early}]
-      set late [expr {$late + $own_late}]
-    }
     if {![llength [dict get $earliest $owner]] || $early < [lindex [dict get $earliest $owner] 0]} {
-      dict set earliest $owner [list $early $early_name]
+      dict set earliest $owner [list $early $name]
     }
     if {![llength [dict get $latest $owner]] || $late > [lindex [dict get $latest $owner] 0]} {
-      dict set latest $owner [list $late $late_name]
+      dict set latest $owner [list $late $name]
     }
   }
 

@@ -208,14 +208,14 @@ def difference_text(path, other):
     return f"the model of {other} but for its library name and {count} figures, which differ by at most {largest:.5f}"
 
 
-INSERTION_COLUMNS = ("edge", "min_ps", "max_ps", "skew_ps", "min_sink", "max_sink", "min_inside_ps",
-                     "max_inside_ps", "written_min_ps", "written_max_ps")
+INSERTION_COLUMNS = ("edge", "min_ps", "max_ps", "skew_ps", "min_sink", "max_sink", "abstract_min_ps",
+                     "abstract_max_ps", "written_min_ps", "written_max_ps")
 
 
 def insertion(grade, corner):
-    """{"rise": {column: value}, "fall": ...} from the top's views session: the measured insertion, the
-    earliest and latest sink with the tile's own insertion behind a tile pin, and what
-    write_timing_model had put in the clock tree path arcs."""
+    """{"rise": {column: value}, "fall": ...} from the top's views session: the flat insertion with its
+    earliest and latest sink, the insertion with each tile as its model, and what write_timing_model
+    had put in the clock tree path arcs."""
     path = os.path.join(WORK, f"mirid_dpa_{grade}_{corner}_insertion.tsv")
     with open(path) as handle:
         lines = [line.split("\t") for line in handle.read().splitlines()]
@@ -263,12 +263,6 @@ def commit():
 
 def pair(values):
     return "%.1f/%.1f" % values
-
-
-def sink(row, side):
-    """The sink that sets one end of the top's insertion, with the tile's own part behind a tile pin."""
-    inside = row[f"{side}_inside_ps"]
-    return row[f"{side}_sink"] + (f" + {inside:.1f} ps in the tile" if inside else "")
 
 
 # Manifest
@@ -327,9 +321,8 @@ def entries(run, signoffs):
                     raise SystemExit(f"{lib}: the clock tree path arcs are not the measured insertion")
                 written = tuple(measured[edge][f"written_{side}_ps"] for side in ("min", "max")
                                 for edge in ("rise", "fall"))
-                note = (f"clk_core insertion to every flop and SRAM, each tile's tree included, from its {arcs}, "
-                        f"set from the views session's measurement (write_timing_model had written min "
-                        f"{pair(written[:2])} max {pair(written[2:])} ps)")
+                note = (f"clk_core insertion to every flop and SRAM, timed flat with the tile netlists, from its "
+                        f"{arcs} (write_timing_model had written min {pair(written[:2])} max {pair(written[2:])} ps)")
                 rows.append((lib, odb, f"flow/handoff/views.tcl at GRADE={grade}, {session}", run, note))
 
             for mode in MODES:
@@ -390,7 +383,7 @@ def readme_text(run, revision, signoffs, verdicts, rows):
 
     # Insertion
     table = ["  grade  corner  level      rise early  rise late  rise skew  fall early  fall late  fall skew"]
-    sinks = ["  grade  corner  edge  earliest                                     latest"]
+    sinks = ["  grade  corner  edge  abstract       earliest and latest sink"]
     for grade in GRADES:
         for corner in CORNERS:
             for level in LEVELS:
@@ -401,8 +394,10 @@ def readme_text(run, revision, signoffs, verdicts, rows):
                              f"{fall_late - fall_early:9.1f}")
             measured = insertion(grade, corner)
             for edge in ("rise", "fall"):
-                sinks.append(f"  {grade:5}  {corner.upper():6}  {edge:4}  {sink(measured[edge], 'min'):44} "
-                             f"{sink(measured[edge], 'max')}")
+                row = measured[edge]
+                sinks.append(f"  {grade:5}  {corner.upper():6}  {edge:4}  "
+                             f"{pair((row['abstract_min_ps'], row['abstract_max_ps'])):13}  {row['min_sink']}")
+                sinks.append(f"  {'':5}  {'':6}  {'':4}  {'':13}  {row['max_sink']}")
     written = []
     for corner in CORNERS:
         rise = insertion(BUILD_GRADE, corner)["rise"]
@@ -486,18 +481,19 @@ Clock insertion from clk_core (ps, without source latency or OCV derate)
 {chr(10).join(table)}
 
 {paragraphs(f'''These are the min and max clock tree path arcs of each Liberty model. The tile's end at its
-flops. The top's were measured in the session that wrote its model, to every flop and SRAM clock
-pin, each tile's own tree from its view included, and replace the arcs that write_timing_model
-wrote: it ends an arc at a tile pin whenever a tile flop is the earliest or latest sink, and so
-gave rise early and late {written} at grade {BUILD_GRADE}. The earliest and latest sinks of the top
-were:''')}
+flops. The top's were timed flat at each corner, with the tile netlist and SPEF of this hand-off
+under every tile instance, to every flop and SRAM clock pin of both levels. They replace the arcs
+that write_timing_model wrote: it ends an arc at a tile pin whenever a tile flop is the earliest or
+latest sink, and so gave rise early and late {written} at grade {BUILD_GRADE}. Timed with each tile
+as its model, the session that wrote the model found the abstract figures below (rise or fall,
+early/late). They fall short of the flat ones because the tile's model counts its tree from an ideal
+edge at its pin, where the top's tree delivers an edge with a transition of its own. The earliest
+and latest sinks of the top were:''')}
 
 {chr(10).join(sinks)}
 
-{paragraphs('''A sink in a tile is its clock pin plus the tile's own insertion from the tile's model.
-Where both ends are the top's own flops, the tiles' flops lie inside the range.
-`make handoff-check` holds every end of the top's range to its sinks again from the hand-off
-files.''')}
+{paragraphs('''`make handoff-check` times the design flat again from the hand-off files and holds each
+end of the top's range to its sinks within 0.5 ps.''')}
 
 Placement script
 

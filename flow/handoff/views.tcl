@@ -15,53 +15,49 @@ set model $::env(HANDOFF_LIB)
 write_timing_model -library_name mirid_dpa_$view -cell_name mirid_dpa $model
 utl::info FLW 990 "Wrote the $::env(CORNERS) timing model [file tail $model] at grade $::env(GRADE)."
 
-# Insertion to every flop and SRAM, each tile's own tree from its view included, without the OCV
-# derate as in the model's clock tree path arcs
+# Insertion in this session, each tile's own tree from its model, without the OCV derate as in the
+# model's clock tree path arcs
 unset_timing_derate
 sta::redirect_string_begin
 report_clock_latency -include_internal_latency -digits 5
 set report [sta::redirect_string_end]
 puts $report
 
-# Each edge's block names the earliest and latest sink. The report adds an internal latency line,
-# the tile's own insertion from its view, only when an end is a tile pin. Where both ends are the
-# top's own flops, as on the rising edge at TT, it has none, and the tiles still count.
-set insertion {}
+set abstract {}
 foreach edge {rise fall} {
-  if {![regexp "(?:^|\n)$edge -> $edge\n((?:\[^\n\]+\n)+)" $report -> block]} {
+  if {![regexp "(?:^|\n)$edge -> $edge\n((?:\[^\n\]+\n)+)" $report -> block]
+      || ![regexp -line {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $block -> early late]} {
     utl::error FLW 991 "No $edge edge latency in the clock latency report."
   }
-  set sinks {}
-  set inside {0 0}
-  set total {}
-  set skew {}
-  foreach line [split $block \n] {
-    if {[regexp {^\s*([-0-9.]+)\s+network latency (\S+)$} $line -> value pin]} {
-      lappend sinks $pin
-    } elseif {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+) internal clock latency$} $line -> early late]} {
-      set inside [list $early $late]
-    } elseif {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $line -> early late]} {
-      set total [list $early $late]
-    } elseif {[regexp {^\s*([-0-9.]+) skew$} $line -> value]} {
-      set skew $value
-    }
-  }
-  if {[llength $sinks] != 2 || ![llength $total] || $skew eq ""} {
-    utl::error FLW 996 "The $edge edge of the clock latency report did not read as expected."
-  }
-  dict set insertion $edge [list {*}$total $skew {*}$sinks {*}$inside]
+  dict set abstract $edge [list $early $late]
+}
+
+# Insertion timed flat at this corner, the tile netlist and SPEF under every tile instance
+set handle [open $::env(HANDOFF_FLAT)]
+set lines [split [string trim [read $handle]] \n]
+close $handle
+set columns {edge min_ps max_ps skew_ps min_sink max_sink top_min_ps top_max_ps tiles_min_ps tiles_max_ps}
+if {[lindex $lines 0] ne [join $columns \t] || [llength $lines] != 3} {
+  utl::error FLW 996 "[file tail $::env(HANDOFF_FLAT)] is not a table of $columns with a rise and a fall row."
+}
+set flat {}
+foreach line [lrange $lines 1 end] {
+  set fields [split $line \t]
+  dict set flat [lindex $fields 0] [lrange $fields 1 5]
+}
+if {[lsort [dict keys $flat]] ne {fall rise}} {
+  utl::error FLW 996 "[file tail $::env(HANDOFF_FLAT)] has no rise and fall rows."
 }
 
 # Clock tree path arcs
-# write_timing_model leaves a tile's own tree out of these arcs whenever a tile flop is the earliest
-# or latest sink, so they would understate the insertion by as much as that tree. They take the
-# figures measured above instead, and the tool's own values go into the insertion table.
+# write_timing_model ends an arc at a tile pin whenever a tile flop is the earliest or latest sink.
+# Even with the tile's own tree added, as this session's report does, the arcs fall short of the
+# flops, because the tile's model counts from an ideal edge at its pin and the top's tree delivers
+# a slower one. The arcs therefore take the flat figures, and the tool's own values and this
+# session's go into the insertion table.
 set handle [open $model]
 set text [read $handle]
 close $handle
-set table [open $::env(HANDOFF_INSERTION) w]
-puts $table [join {edge min_ps max_ps skew_ps min_sink max_sink min_inside_ps max_inside_ps written_min_ps \
-  written_max_ps} \t]
 set written {}
 set arc {(timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")([0-9.]+)}
 append arc {("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")([0-9.]+)(")}
@@ -72,21 +68,25 @@ foreach {side column} {min 0 max 1} {
   }
   regexp $pattern $text -> head rise middle fall tail
   dict set written $side [list $rise $fall]
-  set rise [format %.5f [lindex [dict get $insertion rise] $column]]
-  set fall [format %.5f [lindex [dict get $insertion fall] $column]]
+  set rise [format %.5f [lindex [dict get $flat rise] $column]]
+  set fall [format %.5f [lindex [dict get $flat fall] $column]]
   regsub $pattern $text "\\1$rise\\3$fall\\5" text
 }
-foreach edge {rise fall} {
-  set index [expr {$edge eq "rise" ? 0 : 1}]
-  puts $table [join [list $edge {*}[dict get $insertion $edge] [lindex [dict get $written min] $index] \
-    [lindex [dict get $written max] $index]] \t]
+
+set table [open $::env(HANDOFF_INSERTION) w]
+puts $table [join {edge min_ps max_ps skew_ps min_sink max_sink abstract_min_ps abstract_max_ps written_min_ps \
+  written_max_ps} \t]
+foreach edge {rise fall} index {0 1} {
+  puts $table [join [list $edge {*}[dict get $flat $edge] {*}[dict get $abstract $edge] \
+    [lindex [dict get $written min] $index] [lindex [dict get $written max] $index]] \t]
 }
 close $table
-set note "clk_core clock tree paths: insertion to every flop and SRAM, each tile's own tree included"
+
+set note "clk_core clock tree paths: insertion to every flop and SRAM, timed flat with the tile netlists"
 if {[regsub {(comment\s*: )"";} $text "\\1\"$note\";" text] != 1} {
   utl::error FLW 993 "No empty library comment in [file tail $model]."
 }
 set handle [open $model w]
 puts -nonewline $handle $text
 close $handle
-utl::info FLW 994 "Clock tree path arcs of [file tail $model] set to the measured insertion."
+utl::info FLW 994 "Clock tree path arcs of [file tail $model] set to the flat insertion."
