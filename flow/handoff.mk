@@ -54,6 +54,8 @@ HANDOFF_FILES = \
 
 # The top's insertion timed flat at each corner, for the clock tree path arcs of its models
 HANDOFF_FLAT = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat_$(corner).tsv)
+HANDOFF_FLAT_INPUTS = $(HANDOFF_WORK)/kit.tcl $(HANDOFF_TILE)/dpa_tile.v $(HANDOFF_TOP)/mirid_dpa.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/dpa_tile_$(corner).spef $(HANDOFF_TOP)/mirid_dpa_$(corner).spef)
 
 # Grade, mode and corner of a stem such as 1120_func_ss or 1120_ss
 handoff_grade = $(firstword $(subst _, ,$(1)))
@@ -62,16 +64,18 @@ handoff_corner = $(lastword $(subst _, ,$(1)))
 
 .PHONY: handoff handoff-views handoff-check
 
-# Every run starts from an empty folder, so that the manifest speaks for one run alone.
+# Every run starts from an empty folder, so that the manifest speaks for one run alone. The flat
+# sessions are the longest of the views, and make starts a target only once it comes back to it,
+# so their inputs are made first and the sessions lead the views.
 handoff:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_TILE) $(HANDOFF_TOP) $(HANDOFF_WORK)
 	$(HANDOFF_MANIFEST) sources
+	$(MAKE) --no-print-directory -j $(HANDOFF_THREADS) $(HANDOFF_FLAT_INPUTS)
 	$(MAKE) --no-print-directory -j $(HANDOFF_THREADS) handoff-views
 	$(HANDOFF_MANIFEST) write
 	$(MAKE) --no-print-directory -j $(HANDOFF_THREADS) handoff-check
 
-# The flat sessions come first, so that they start as soon as the netlists are written.
 handoff-views: $(HANDOFF_FLAT) $(HANDOFF_FILES)
 
 # Copies
@@ -138,12 +142,13 @@ $(HANDOFF_TOP)/mirid_dpa_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TO
 # Checks
 # The manifest against the files, then every file read by a tool: the LEF and the netlists with their
 # cells in OpenROAD, Liberty, netlist, SPEF and SDC together in OpenSTA for every grade, mode and
-# corner, the top model's insertion against its sinks timed flat, and the GDS in KLayout. Each check writes
-# its verdict line; one that stops without it fails.
-HANDOFF_CHECKS = $(HANDOFF_WORK)/check/manifest.txt $(HANDOFF_WORK)/check/lef.txt $(HANDOFF_WORK)/check/gds.txt \
+# corner, the top model's insertion against its sinks timed flat, and the GDS in KLayout. Each check
+# writes its verdict line; one that stops without it fails. The insertion checks take longest, so
+# they lead.
+HANDOFF_CHECKS = $(foreach name,$(HANDOFF_TIMING_NAMES),$(HANDOFF_WORK)/check/insertion_$(name).txt) \
+  $(HANDOFF_WORK)/check/manifest.txt $(HANDOFF_WORK)/check/lef.txt $(HANDOFF_WORK)/check/gds.txt \
   $(HANDOFF_WORK)/check/liberty.txt $(foreach level,dpa_tile mirid_dpa,$(HANDOFF_WORK)/check/physical_$(level).txt \
-    $(foreach name,$(HANDOFF_SDC_NAMES),$(HANDOFF_WORK)/check/timing_$(level)_$(name).txt)) \
-  $(foreach name,$(HANDOFF_TIMING_NAMES),$(HANDOFF_WORK)/check/insertion_$(name).txt)
+    $(foreach name,$(HANDOFF_SDC_NAMES),$(HANDOFF_WORK)/check/timing_$(level)_$(name).txt))
 
 handoff-check:
 	@rm -rf $(HANDOFF_WORK)/check
