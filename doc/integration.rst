@@ -256,16 +256,15 @@ the edge at the pin.
      - 350.8 to 353.8 ps
      -
 
-At FF the insertion over both levels comes from the timing model. The top's
-FF Liberty in the hand-off views states 207.9 to 240.5 ps for the rising edge
-in its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (top-12).
-The model counts from the pin itself with no driver on it, takes each tile's
-tree from the tile's own view and leaves out the OCV derate, so its figures
-are not those of ``make check-clock``. The SS model, for example, states
-317.3 to 364.8 ps where the table above has 338.4 to 373.8 ps. The
-sign-off command puts the mean clock arrival at the top's own registers at
-227.9 ps at FF, against 350.5 ps at SS (top-12). The tile's FF timing model
-puts its flops 87.4 to 114.5 ps behind its clock pin (tile-L).
+At TT and FF the insertion over both levels comes from the top's timing
+models, which ``make handoff`` times flat at every corner (see Hand-off
+views). The models count from the pin itself with no driver on it and leave
+out the OCV derate, so their figures are not those of ``make check-clock``.
+The SS model, for example, states 317.3 to 368.3 ps for the rising edge
+where the table above has 338.4 to 373.8 ps. The sign-off command puts the
+mean clock arrival at the top's own registers at 227.9 ps at FF, against
+350.5 ps at SS (top-12). The tile's FF timing model puts its flops 87.4 to
+114.5 ps behind its clock pin (tile-L).
 
 The stream budgets below count from the mean clock arrival at the top's
 registers, so the chip's registers that drive and capture the streams should
@@ -603,8 +602,9 @@ What was not checked
   patterns were generated and no fault coverage was measured.
   ``make scan-shift`` shows only that every chain shifts through the final
   netlists.
-- The insertion delay over both levels was measured flat at SS only. At FF it
-  is the timing model's figure (see Clock).
+- The insertion delay over both levels was held to the specification's
+  limits at SS only (``make check-clock``). At TT and FF it is the timing
+  models' figure, timed flat from an ideal edge at the pin (see Clock).
 - The sign-off command's equivalence checks compare the netlists with
   ``scan_en`` at 0 only.
 - Only the static drop was analysed. There was no dynamic drop or
@@ -667,21 +667,51 @@ shift mode runs at 10 ns in both.
 
 Each Liberty model states its clock pin's insertion delay in its
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. For the top these
-arcs are set by ``flow/handoff/views.tcl`` to the insertion that it measures
-to every flop and SRAM, with each tile's own tree taken from the tile's
-model, because ``write_timing_model`` left the tiles' own tree out of them.
-An end of the range lies in a tile only where a tile flop is the earliest or
-latest sink. At TT on the rising edge, for example, both ends are flops of
-the top (248.7 and 284.8 ps), and the tiles' flops lie 0.2 ps and 0.4 ps
-inside them (``runs/handoff_grades.rst``). The hand-off's ``README.txt``
-names the sink at each end for every grade, corner and edge. The tile's model
-states its own tree for an ideal clock edge at its pin, while the tile pins
-see 7.8 to 12.7 ps of transition in the block. Timed flat, the latest flop is
-therefore a tile's at every corner and edge, 1.9 to 3.5 ps after the model's
-latest figure (``runs/handoff_grades.rst``). The models are
-written from the functional constraints with ``scan_en`` left free, so they
-carry its arcs, and the chip's functional timing must hold ``scan_en`` at 0
-itself.
+arcs are timed flat. ``make handoff`` links the tile's hand-off netlist under
+every tile instance with the tile's SPEF, and times each corner in a session
+of its own (``flow/handoff/flat_insertion.tcl``) to every flop and SRAM clock
+pin of both levels, from an ideal edge at ``clk_core`` and without the OCV
+derate. ``flow/handoff/views.tcl`` then writes those figures into the arcs
+of every grade's model. Neither ``write_timing_model`` nor the tile's model
+gives them. The tool ends an arc at a tile pin whenever a tile flop is the
+earliest or latest sink, and the tile's model states its own tree for an
+ideal edge at its pin, while the tile pins see 7.8 to 12.7 ps of transition
+in the block. With the tiles as their models, the latest figure fell 1.9 to
+3.5 ps short of the latest flop (``runs/handoff_grades.rst``).
+
+.. list-table:: The top's insertion, both grades (ps, from an ideal edge at ``clk_core``, without OCV derate)
+   :header-rows: 1
+
+   * - corner
+     - rise, earliest
+     - rise, latest
+     - fall, earliest
+     - fall, latest
+   * - SS
+     - 317.3
+     - 368.3
+     - 332.6
+     - 397.3
+   * - TT
+     - 248.7
+     - 286.7
+     - 261.6
+     - 303.2
+   * - FF
+     - 209.2
+     - 242.3
+     - 218.6
+     - 255.6
+
+These come from ``make handoff`` at commit 40b5f8d on the 1.0 layout
+(tile-L, top-12). The earliest sink is a flop of the top's activation feeder
+at every corner and edge but FF fall, where it is a tile flop, and the latest
+is a flop in the northwest tile (``u_tile_w3``) everywhere. The hand-off's
+``README.txt`` names the sink at each end for every grade, corner and edge.
+
+The models are written from the functional constraints with ``scan_en`` left
+free, so they carry its arcs, and the chip's functional timing must hold
+``scan_en`` at 0 itself.
 
 ``MANIFEST.tsv`` lists every file with the release, the grades it serves, its
 size, its sha256, the database it came from, what made it, the run and the
@@ -691,9 +721,9 @@ verdict, and says how to run the tile's bit-slice placement script
 ``make handoff-check``, the last step of ``make handoff``, holds the files to
 the manifest and reads each one in a tool at every grade. It also checks that
 the period in each functional SDC is that of its grade, that each model's
-library names the grade of its file, and that the top's insertion at every
-grade, corner and edge spans its sinks, each tile pin counted at its arrival
-plus the tile's own insertion from the tile's model. Nothing under
+library names the grade of its file, and that each end of the top's
+insertion at every grade, corner and edge lies within 0.5 ps of the sinks,
+timed flat again from the hand-off files. Nothing under
 ``build/handoff/`` is committed.
 
 ``make release`` runs the sign-off command with ``--release`` at both levels

@@ -302,4 +302,5 @@ Records:
 - ``tile_eco_branches.rst``: the hold ECO's delay-buffer step and closing
   check on planted hold misses (``make eco-stage-test``)
 - ``handoff_grades.rst``: the hand-off views at both speed grades on the
-  1.0 layout, their planted defects, and the top's clock insertion at TT
+  1.0 layout, their planted defects, and the top's clock insertion, now
+  timed flat

@@ -186,8 +186,106 @@ behind an ideal edge, as its model says, and 140.38 ps behind a 10 ps one.
 In the top the tile pins see 12.4 to 12.7 ps at SS, 9.1 to 9.5 ps at TT and
 7.8 to 8.1 ps at FF, so the latest flop comes 1.9 to 3.5 ps after the model's
 latest insertion. Where a tile sets the earliest sink (TT fall, FF), the model is 1.3 to
-1.6 ps early for the same reason. This was not changed here. The scalar
-clock tree path arcs of ``write_timing_model`` cannot follow the slew, so a
-fix would measure the top's insertion flat, with the tile netlists linked as
-``make check-clock`` does. These flat figures come from a session outside
-the project's scripts and are not repeated by any check.
+1.6 ps early for the same reason. The scalar clock tree path arcs of
+``write_timing_model`` cannot follow the slew. These flat figures came from a
+session outside the project's scripts, and commit 91c3d31 left the models as
+they were. The next section measures the insertion flat in ``make handoff``.
+
+The top's insertion timed flat
+------------------------------
+
+Since commit 4ab13d6 the arcs come from flat timing. ``make handoff`` runs
+``flow/handoff/flat_insertion.tcl`` once per corner, the three corners side
+by side on one thread each. Each session reads the hand-off netlists of both
+levels, links the tile's under all eight tile instances, reads the top's SPEF
+and the tile's SPEF under each instance, and times every flop and SRAM clock
+pin of both levels from an ideal edge at ``clk_core``, with no driver, source
+latency or OCV derate, as the model is measured. The clock network does not
+depend on the period, so the build grade's session serves both grades.
+``flow/handoff/views.tcl`` still writes each model in the top session, and
+then sets its clock tree path arcs to the flat figures of its corner. The
+insertion table keeps, beside them, the session's own figures with the tiles
+as their models and the arcs that ``write_timing_model`` wrote.
+
+``check_insertion.tcl`` keeps its checks (every sink inside the model's
+range, and each end of the range a sink), but now times the hand-off files
+flat, with the tile netlist and SPEF under every tile instance and the
+grade's functional SDC without the clock driver. The tolerance went from
+0.01 ps to 0.5 ps, because this session reads the SDC where the flat
+session of the views sets the clock alone. In the run below both agreed to
+the last printed digit. Run on the views of 91c3d31, before the fix,
+it failed at every grade and corner. At grade 1060 and SS
+(``insertion_1060_ss``) both latest figures fell short:
+
+.. code-block:: text
+
+   FAIL rise: the model's latest insertion 364.80 ps is before the tile sink u_tile_w3/g_lane[1].u_lane/s1_product[2]$_DFF_P_/CLK at 368.29 ps
+   FAIL fall: the model's latest insertion 393.76 ps is before the tile sink u_tile_w3/wgt_out_data[15]$_DFF_P_/CLK at 397.27 ps
+   verdict FAIL
+
+At TT (``insertion_1060_tt``) the falling edge also started too early:
+
+.. code-block:: text
+
+   fall, model: 260.18 to 300.69 ps; sinks 261.58 to 303.20 ps
+   FAIL fall: the model's range 260.18 to 300.69 ps reaches beyond every sink
+   verdict FAIL
+
+``make handoff HANDOFF_UNSIGNED=1`` at commit 40b5f8d then wrote the 51 files
+and passed all 36 checks. Both grades' top models now carry the same arcs.
+The earliest sink is the top's ``u_act_feeder/word[123]`` flop at every corner
+and edge but FF fall, where it is a tile flop in ``u_tile_w1``. The latest is
+a tile flop in ``u_tile_w3`` everywhere.
+
+.. list-table:: The top's clock tree path arcs, both grades (ps)
+   :header-rows: 1
+
+   * - corner, edge
+     - min, 91c3d31
+     - min, 40b5f8d
+     - max, 91c3d31
+     - max, 40b5f8d
+   * - SS rise
+     - 317.29
+     - 317.29
+     - 364.80
+     - 368.29
+   * - SS fall
+     - 332.56
+     - 332.56
+     - 393.76
+     - 397.27
+   * - TT rise
+     - 248.74
+     - 248.74
+     - 284.80
+     - 286.74
+   * - TT fall
+     - 260.18
+     - 261.58
+     - 300.69
+     - 303.20
+   * - FF rise
+     - 207.91
+     - 209.17
+     - 240.48
+     - 242.33
+   * - FF fall
+     - 217.06
+     - 218.63
+     - 253.53
+     - 255.60
+
+The flat sessions log the rising transition at each tile's root buffer,
+beside its pin: 12.5 to 12.9 ps at SS, 9.3 to 9.7 ps at TT and 8.0 to 8.5 ps
+at FF.
+
+The run took 289 s on 4 threads, while other runs kept the machine's load
+near 17. The sources check and the flat sessions' inputs took 4 s, the views
+142 s with the flat sessions' 57 s among them, and the checks 143 s, of which
+the six flat insertion checks took about two minutes. Release 1.1's first
+run at 91c3d31 had taken 178 s. The first run at 4ab13d6 passed the same
+checks but took 350 s, because make started the flat sessions only after
+every other view. Commit 40b5f8d makes their inputs first and starts the
+insertion checks first. ``make check-clock``, which holds the insertion to the specification's
+limits at SS, was not run again and does not read the models.

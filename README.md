@@ -102,11 +102,10 @@ Open, and thin:
   filled with filler and decap cells instead.
 - The hold ECO's delay-buffer step inserts without a setup check, and no
   planted case let the stage pass through it (`runs/tile_eco_branches.rst`).
-- The top's TT Liberty states a rising-edge insertion of 248.7 to 284.8 ps
-  that leaves out the tiles' own tree, because the session's latency report
-  did not count the tile pins for that edge. The SS and FF models and the
-  TT falling edge include it. With the tile's TT model the latest rising
-  sink would be about 290 ps.
+- The top's Liberty models of release 1.0 took each tile's tree from the
+  tile's model, which counts from an ideal edge at the tile pin, so their
+  latest insertion is 1.9 to 3.5 ps short of the latest flop at every corner
+  and edge. The hand-off views of 1.1 time it flat (see Hand-off views).
 - The activation skid buffer never stores a beat in any run or in a long
   random bench, so its 256 entry flops and their clock gates do not serve
   the function (DR-17). It is left in place at 1.0, unproved.
@@ -129,7 +128,8 @@ Liberty at SS, TT and FF (`LEVEL_GRADE_CORNER.lib`, for example
 sign-off applies it (`LEVEL_GRADE_MODE_CORNER.sdc`, for example
 `mirid_dpa_1120_func_ss.sdc`). Each of these files is written in a session
 of its own, at its grade and with its corner alone, and each Liberty model
-states the clock pin's insertion delay.
+states the clock pin's insertion delay. The top's is timed flat, with the
+tile's netlist and SPEF under every tile instance, one corner a session.
 
 Before it writes a view, `make handoff` holds the databases, constraints and
 tile views to the sign-off report of every grade
@@ -141,10 +141,10 @@ serves, its run, commit, source database and checksum, and `README.txt`
 names the placement script (`flow/dpa_tile/bitslice.tcl` with the S3 hook
 `flow/dpa_tile/global_place.tcl`) and the reference model with how to run
 them. `make handoff-check` reads every view back at every grade. Among other
-things it holds each functional SDC to its grade's clock period and the top
-model's clock insertion at each grade, corner and edge to its sinks, each
-tile's own tree taken from the tile's model. For both grades `make handoff`
-took 178 s on 4 threads (`runs/handoff_grades.rst`). The chip team's
+things it holds each functional SDC to its grade's clock period and each end
+of the top model's clock insertion at each grade, corner and edge to the
+sinks timed flat again, within 0.5 ps. For both grades `make handoff` took
+289 s on 4 threads (`runs/handoff_grades.rst`). The chip team's
 notes are in `doc/integration.rst`.
 
 ## Building and testing
