@@ -141,11 +141,16 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
 }
 set slacks [report_corners "after the ECO"]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+utl::info FLW 970 "after the ECO: $slew_misses slew and $cap_misses capacitance violations."
 utl::info FLW 967 "ECO stage took [expr {[clock seconds] - $block_start}] s."
 
 # The stage stops short of its aim rather than hand a tile on: sign-off's 5 ps of hold at the fast
-# corner, and setup at the slow one no lower than 60 ps.
-if {[lindex [dict get $slacks fast] 1] < 5.0 || [lindex [dict get $slacks slow] 0] < 60.0} {
+# corner, setup at the slow one no lower than 60 ps, and no slew or capacitance violation.
+if {[lindex [dict get $slacks fast] 1] < 5.0 || [lindex [dict get $slacks slow] 0] < 60.0
+    || $slew_misses > 0 || $cap_misses > 0} {
   file delete $::env(RESULTS_DIR)/6_1_fill.odb
-  utl::error FLW 968 "The ECO missed its aim: [dict get $slacks fast] ps fast, [dict get $slacks slow] ps slow."
+  utl::error FLW 968 "The ECO missed its aim: [dict get $slacks fast] ps fast, [dict get $slacks slow] ps slow,\
+    $slew_misses slew and $cap_misses capacitance violations."
 }
