@@ -47,20 +47,73 @@ log_cmd repair_timing -hold -hold_margin $hold_margin -verbose
 # Endpoints left by the repair (RSZ-0064) get a buffer of the slowest flavour in front of the pin.
 # insert_buffer stops the session on a pin of a dont_touch net, so such a pin is only named here
 # and left to the closing check.
-set leftovers [sta::find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
-  -endpoint_path_count 1 -slack_max [expr {$hold_margin - 0.01}]]
+set leftovers {}
+foreach path [sta::find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max [expr {$hold_margin - 0.01}]] {
+  lappend leftovers [get_full_name [$path pin]]
+}
+
+# A search frees the paths of the one before, so each slack is read at once.
+proc setup_slack {args} {
+  set path [lindex [sta::find_timing_paths -path_delay max -corner slow {*}$args] 0]
+  if {$path eq ""} {
+    utl::error FLW 959 "No setup path at the slow corner for $args."
+  }
+  return [sta::time_sta_ui [$path slack]]
+}
+
+# A buffer is taken out again when a path through it ends under the stage's setup floor at SS.
+# The slacks come from the repair's estimates for the new nets, not from extraction. Every path
+# through the buffer ends at the pin, so no search names the buffer's own pins: remove_buffers
+# takes a buffer that a search went through for constrained and keeps it.
+set setup_floor 60.0
 set count 0
-foreach path $leftovers {
-  set pin [get_pins [get_full_name [$path pin]]]
-  if {[[sta::sta_to_db_net [get_nets -of_objects $pin]] isDoNotTouch]} {
-    utl::warn FLW 969 "[get_full_name $pin] is on a dont_touch net and gets no delay buffer."
+set refused 0
+foreach name $leftovers {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    utl::warn FLW 955 "$name is a port and gets no delay buffer."
     continue
   }
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
-    -buffer_name eco_hold_$count -net_name eco_hold_${count}_net
-  incr count
+  set net [get_nets -of_objects $pin]
+  set net_name [[sta::sta_to_db_net $net] getName]
+  if {[[sta::sta_to_db_net $net] isDoNotTouch]} {
+    utl::warn FLW 969 "$name is on a dont_touch net and gets no delay buffer."
+    continue
+  }
+  set endpoint_setup [setup_slack -to $pin]
+  set net_setup [setup_slack -through $net]
+  set buffer [get_full_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+    -buffer_name eco_hold_$count -net_name eco_hold_${count}_net]]
+  set buffered_setup [setup_slack -to $pin]
+  if {$buffered_setup >= $setup_floor} {
+    utl::info FLW 957 [format "%s gets delay buffer %s: setup at SS %.2f -> %.2f ps." $name $buffer \
+      $endpoint_setup $buffered_setup]
+    incr count
+    continue
+  }
+
+  # remove_buffers strips every buffer of the block when it finds no cell of the name.
+  if {[llength [get_cells -quiet $buffer]] != 1} {
+    utl::error FLW 953 "No single cell $buffer to take out in front of $name."
+  }
+  remove_buffers $buffer
+  if {[llength [get_cells -quiet $buffer]] > 0} {
+    utl::error FLW 958 "remove_buffers kept $buffer in front of $name."
+  }
+
+  # The merged net takes the buffer's net name when the pin's own net lies deeper in the
+  # hierarchy, so its old name is put back.
+  set survivor [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[$survivor getName] ne $net_name} {
+    $survivor rename $net_name
+  }
+  utl::warn FLW 956 [format "%s gets no delay buffer: setup at SS would fall to %.2f ps, under the\
+    %.0f ps floor (endpoint %.2f ps, net %.2f ps)." $name $buffered_setup $setup_floor $endpoint_setup \
+    $net_setup]
+  incr refused
 }
-utl::info FLW 962 "$count endpoints left by repair_timing got a delay buffer."
+utl::info FLW 962 "$count endpoints left by repair_timing got a delay buffer, $refused refused for setup."
 
 # Legalize the new and resized cells alone
 set held {}
@@ -138,8 +191,8 @@ set slacks [report_corners "after the ECO"]
 utl::info FLW 967 "ECO stage took [expr {[clock seconds] - $block_start}] s."
 
 # The stage stops short of its aim rather than hand a tile on: sign-off's 5 ps of hold at the fast
-# corner, and setup at the slow one no lower than 60 ps.
-if {[lindex [dict get $slacks fast] 1] < 5.0 || [lindex [dict get $slacks slow] 0] < 60.0} {
+# corner, and setup at the slow one no lower than the delay step's floor.
+if {[lindex [dict get $slacks fast] 1] < 5.0 || [lindex [dict get $slacks slow] 0] < $setup_floor} {
   file delete $::env(RESULTS_DIR)/6_1_fill.odb
   utl::error FLW 968 "The ECO missed its aim: [dict get $slacks fast] ps fast, [dict get $slacks slow] ps slow."
 }

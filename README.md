@@ -163,7 +163,7 @@ Main targets:
 | `make flat-timing`, `make check-clock` | flat timing over both levels, and insertion delay and skew from the top pin |
 | `make dpa_tile-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-finish` | the tile by stage, each from the database the stage before it saved |
 | `make dpa_tile-eco` | the hold ECO on the routed tile, as the flow variant `eco` |
-| `make eco-stage-test` | the hold ECO on two planted hold misses (about 17 minutes) |
+| `make eco-stage-test` | the hold ECO on three planted hold misses (about 21 minutes) |
 | `make dpa_tile-views`, `make dpa_tile-signoff` | the tile's LEF and Liberty views at SS, TT and FF; its sign-off |
 | `make mirid_dpa-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-finish`, `-signoff` | the top by stage, and its sign-off |
 | `make mirid_dpa-check`, `make mirid_dpa-bumps` | the top's channels and SLVT share; the bump list against the floorplan |
