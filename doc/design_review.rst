@@ -239,14 +239,18 @@ study found and that stays open (DR-17).
        which ended the stage before routing and before the closing check.
      - minor
      - A leftover on a dont_touch net is named (FLW-0969) and left to the
-       closing check. The step still inserts without a setup check, and on
-       a miss deeper than its setup slack it took 37.26 ps of setup at the
-       planted D pin.
-     - ``make eco-stage-test``, two planted cases (runs/tile_eco_branches.rst).
-       ``dont_touch`` failed with RSZ-3017 before the fix and stops at
-       FLW-0968 after it. ``deep`` buffers 15 leftovers (13 scan hops rise
-       from +3.45 to +5.94 ps to +17.48 to +21.54 ps) and stops at FLW-0968
-       with -913.13 ps of FF hold and +49.54 ps of SS setup.
+       closing check. At release 1.0 the step inserted without a setup
+       check, and on a miss deeper than its setup slack it took 37.26 ps of
+       setup at the planted D pin. For 1.1 the step times each buffer it
+       inserts and removes it again where SS setup would fall under the
+       closing check's 60 ps floor (FLW-0956).
+     - ``make eco-stage-test``, three planted cases
+       (runs/tile_eco_branches.rst). ``dont_touch`` failed with RSZ-3017
+       before the fix and stops at FLW-0968 after it. ``deep`` keeps a
+       buffer on a scan input and refuses the D pin, whose setup would
+       have fallen to 51.41 ps. ``thin_setup`` plants a hold miss behind
+       68 ps of setup, and the step refuses it; with the setup check
+       switched off the same case fails the test at 32.62 ps of setup.
    * - DR-17
      - The activation skid buffer never stores a beat. The activation input
        raises ``tready`` only for beats of a set whose K is known, which
