@@ -7,7 +7,8 @@ accelerator places 64 copies of it. A copy is a rectangle of 169.29 by
 pin is at the northeast corner, and its supply comes in on M9 straps that
 cover the whole die. Inside, eight ``dpa_tile`` macros stand in two columns
 above a strip that holds the five SRAMs and the top's own logic. A copy has
-one clock, ``clk_core`` (943 ps at SS, 0.63 V, 100 C), one synchronous reset
+one clock, ``clk_core`` (893 ps in the 1.12 GHz grade or 943 ps in the 1.06 GHz
+grade, at SS, 0.63 V, 100 C), one synchronous reset
 and one supply domain, and no signal passes from one copy to another. The
 ports and their protocol are specified in ``doc/interface.rst``, and the
 floorplan and clock plan in ``doc/specification.rst``.
@@ -309,13 +310,14 @@ period. The budgets are in ``constraints/mirid_dpa/func.sdc`` and
    * - ``m_axis_res_tdata``, ``_tvalid``, ``_tlast``
      - out
      - 470
-     - the egress output register to pin
+     - the egress entries through the read pointer's 3:1 multiplexer to
+       pin (``tvalid`` from its own register)
      - yes
    * - ``m_axis_res_tready``
      - in
      - 425
-     - pin to the load enables of the egress output register and its skid
-       buffer (about 490 ps)
+     - pin to the egress read pointer, held count, ``tvalid`` register and
+       read credit count (about 440 ps at 893 ps)
      - no
    * - ``rst_n``
      - in
@@ -343,7 +345,11 @@ review DR-4). The egress has to know in the cycle itself whether its output
 word was taken. Acting on a registered copy, it would learn of a transfer a
 cycle late and send a word twice, or drop one after a one-cycle ready pulse.
 The chip's side of this path must therefore fit in 425 ps, including any
-logic that forms the ready. It is the block's worst setup path.
+logic that forms the ready. Since release 1.1 the pin reaches only a few
+flops without clock gates, because the egress ends in a three-entry
+register slice whose entries load on the write side alone (design review
+DR-18). In release 1.0 it drove the clock gates of the egress output and
+skid registers and was the block's worst setup path.
 
 .. list-table:: Worst port paths (sign-off command, top-12)
    :header-rows: 1
