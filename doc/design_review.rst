@@ -296,7 +296,9 @@ class fell short and was fixed in the RTL after the freeze.
      - The egress ends in a three-entry register slice whose entries load on
        the write side only. A one-hot read pointer selects the word at the
        pins, and ``tready`` reaches only flops without clock gates. Capacity
-       and latency are unchanged.
+       and latency are unchanged. The entries' last flags are reset, since
+       the four-state reset check found ``m_axis_res_tlast`` unknown after
+       reset on the first version, which had none.
      - the grade study and the trial top-13 (+41.5 ps at the clock-tree
        stage); all eleven bench runs; ``make egress-equiv``, which compares
-       the new egress with release 1.0's at the ports
+       the new egress with release 1.0's at the ports; ``make reset-x``

@@ -25,7 +25,7 @@ module dpa_result_egress
   output logic                          m_axis_res_tlast
 );
 
-  localparam int WIDTH = 2 * RESULT_WIDTH + 1;
+  localparam int WIDTH = 2 * RESULT_WIDTH;
   localparam int ENTRIES = 3;
 
   logic [3:0]       sets_ready;
@@ -37,15 +37,15 @@ module dpa_result_egress
   logic             sram_last;
   logic             data_valid;
   logic             data_last;
-  logic [WIDTH-2:0] data_word;
+  logic [WIDTH-1:0] data_word;
   logic             data_clk;
   logic             take;
-  logic [WIDTH-1:0] incoming;
   logic [ENTRIES-1:0] write_pointer;
   logic [ENTRIES-1:0] read_pointer;
   logic [1:0]       held;
   logic [1:0]       held_next;
   logic [WIDTH-1:0] entry [ENTRIES];
+  logic [ENTRIES-1:0] entry_last;
   logic [WIDTH-1:0] head;
 
   // SRAM reads, collector first
@@ -96,13 +96,20 @@ module dpa_result_egress
   end
 
   // Register slice: the entries load from the read data register on the write side alone, so
-  // their clock gates never see tready. The word at the head leaves through the output mux.
-  assign incoming = {data_last, data_word};
-
+  // their clock gates never see tready. The word at the head leaves through the output mux. The
+  // last flags are reset, so that tlast is known from reset on.
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
     always_ff @(posedge clk) begin
       if (data_valid && write_pointer[index]) begin
-        entry[index] <= incoming;
+        entry[index] <= data_word;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_last[index] <= 1'b0;
+      end else if (data_valid && write_pointer[index]) begin
+        entry_last[index] <= data_last;
       end
     end
   end
@@ -114,8 +121,8 @@ module dpa_result_egress
     end
   end
 
-  assign m_axis_res_tdata = head[WIDTH-2:0];
-  assign m_axis_res_tlast = head[WIDTH-1];
+  assign m_axis_res_tdata = head;
+  assign m_axis_res_tlast = |(read_pointer & entry_last);
   assign take = m_axis_res_tvalid & m_axis_res_tready;
   assign held_next = held + {1'b0, data_valid} - {1'b0, take};
 
