@@ -26,12 +26,12 @@ STUDY_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mirid_dpa/config.mk WORK_HOME=$
 grade-study:
 	mkdir -p $(STUDY_HOME)
 	$(STUDY_TILE) FLOW_VARIANT=base run STUDY_ODB=4_cts.odb STUDY_PARASITICS=placement \
-	  STUDY_OUT=$(CURDIR)/$(STUDY_HOME)/tile_cts RUN_LOG_NAME_STEM=study_cts > $(STUDY_HOME)/tile_cts.log 2>&1 &
+	  STUDY_OUT=$(CURDIR)/$(STUDY_HOME)/tile_cts RUN_LOG_NAME_STEM=study_cts > $(STUDY_HOME)/tile_cts.log 2>&1 & \
 	$(STUDY_TILE) FLOW_VARIANT=eco run STUDY_ODB=6_final.odb STUDY_PARASITICS=6_final.spef \
-	  STUDY_OUT=$(CURDIR)/$(STUDY_HOME)/tile_routed RUN_LOG_NAME_STEM=study_routed > $(STUDY_HOME)/tile_routed.log 2>&1 &
+	  STUDY_OUT=$(CURDIR)/$(STUDY_HOME)/tile_routed RUN_LOG_NAME_STEM=study_routed > $(STUDY_HOME)/tile_routed.log 2>&1 & \
 	$(STUDY_TOP) run STUDY_ODB=4_cts.odb STUDY_PARASITICS=placement \
-	  STUDY_OUT=$(CURDIR)/$(STUDY_HOME)/top_cts RUN_LOG_NAME_STEM=study_cts > $(STUDY_HOME)/top_cts.log 2>&1 &
+	  STUDY_OUT=$(CURDIR)/$(STUDY_HOME)/top_cts RUN_LOG_NAME_STEM=study_cts > $(STUDY_HOME)/top_cts.log 2>&1 & \
 	$(STUDY_TOP) run STUDY_ODB=6_final.odb STUDY_PARASITICS=6_final.spef \
-	  STUDY_OUT=$(CURDIR)/$(STUDY_HOME)/top_routed RUN_LOG_NAME_STEM=study_routed > $(STUDY_HOME)/top_routed.log 2>&1 &
-	wait
+	  STUDY_OUT=$(CURDIR)/$(STUDY_HOME)/top_routed RUN_LOG_NAME_STEM=study_routed > $(STUDY_HOME)/top_routed.log 2>&1 & \
+	wait; \
 	for run in tile_cts tile_routed top_cts top_routed; do cat $(STUDY_HOME)/$$run/summary.tsv || exit 1; done

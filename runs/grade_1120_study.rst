@@ -167,3 +167,62 @@ zero at the clock-tree stage, the bin read-modify-write at +90.0 ps:
    * - lane S0 to S2
      - +102.3
      - +131.4
+
+Result
+------
+
+The same study on the clean build of release 1.1 (tile-N and top-15, with
+the final egress) gives every class a positive slack at 893 ps, routed and
+extracted. ``m_axis_res_tready`` is no longer the top's worst input: that is
+``rst_n`` into its reset register beside the pin.
+
+.. list-table:: Worst setup slack by class at 893 ps, release 1.1 (ps)
+   :header-rows: 1
+
+   * - class
+     - tile-N, clock tree
+     - tile-N, routed
+     - top-15, clock tree
+     - top-15, routed
+   * - port inputs
+     - +106.8
+     - +110.4
+     - +33.0
+     - +37.2
+   * - port outputs
+     - +78.1
+     - +98.3
+     - +43.5
+     - +47.6
+   * - clock-gate enables
+     - +52.8
+     - +71.4
+     - +82.6
+     - +95.2
+   * - reconstruction
+     - +75.0
+     - +61.5
+     -
+     -
+   * - bin read-modify-write
+     - +90.0
+     - +67.5
+     -
+     -
+   * - lane S0 to S2
+     - +131.4
+     - +130.1
+     -
+     -
+   * - SRAM access
+     -
+     -
+     - +115.0
+     - +107.1
+
+The top's worst output is now a result data pin, from the read pointer
+through the 3:1 multiplexer (+47.6 ps). The tile's worst path moved from the
+clock-gate enable to the reconstruction's bin select into a lane's operand
+register (+61.5 ps), with the bin read-modify-write close behind. The
+sign-off command's own figures for these layouts are in
+``release_1_1.rst``.
