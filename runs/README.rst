@@ -17,9 +17,14 @@ tile-I3 is timed like tile-A to tile-C. tile-J and tile-K give the flow's
 own figures on its extraction (setup at SS, hold at FF) as the hold ECO
 stage reports them. tile-L and top-12 come from ``make signoff`` on a clean
 clone of the release 1.0 commit, which gave the same figures as the same run
-on 75bc5dc. ``signoff.csv`` holds the main
-figures of both levels as that command's ``--record`` wrote them in tile-L
-and top-12.
+on 75bc5dc. Every run up to there is at 943 ps. From tile-M and top-13 on,
+runs are built to 893 ps, the 1.12 GHz grade, and their WNS is at 893 ps;
+the same layouts timed at 943 ps have 50 ps more. top-13 is timed on its
+clock-tree stage with placement estimates and propagated clocks, like the
+grade study (``grade_1120_study.rst``). tile-M and top-14 give the sign-off
+command's figures from the development build, and tile-N and top-15 those
+of ``make signoff`` on a clean clone of commit 4097f82, whose figures at
+both grades ``signoff.csv`` holds as that command's ``--record`` wrote them.
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +159,26 @@ and top-12.
      - 0
      - 3,366
      - 20,885
+   * - tile-M
+     - ``dpa_tile``
+     - sign-off at 893 ps (development build; first ECO without slew repair, 42 slew misses)
+     - +61.5
+     - 0
+     - +5.84
+     - 0
+     - 0
+     - 3,365
+     - 20,837
+   * - tile-N
+     - ``dpa_tile``
+     - sign-off at 893 ps (clean clone, release 1.1)
+     - +61.5
+     - 0
+     - +5.84
+     - 0
+     - 0
+     - 3,365
+     - 20,837
    * - top-1
      - ``mirid_dpa``
      - placement
@@ -274,6 +299,36 @@ and top-12.
      - 0
      - 1,279
      - 9,273
+   * - top-13
+     - ``mirid_dpa``
+     - clock tree at 893 ps (egress register slice, 1.0 tile views)
+     - +41.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - top-14
+     - ``mirid_dpa``
+     - sign-off at 893 ps (development build; reset check failed on ``tlast``)
+     - +48.3
+     - 0
+     - +7.07
+     - 0
+     - 0
+     - 1,271
+     - 9,125
+   * - top-15
+     - ``mirid_dpa``
+     - sign-off at 893 ps (clean clone, release 1.1)
+     - +37.2
+     - 0
+     - +5.88
+     - 0
+     - 0
+     - 1,261
+     - 9,026
 
 Tile cells include 1,674 taps at placement; sign-off runs count placed
 cells without taps and fill. Top cells are standard cells without the
@@ -301,6 +356,10 @@ Records:
   release 1.0
 - ``tile_eco_branches.rst``: the hold ECO's delay-buffer step and closing
   check on planted hold misses (``make eco-stage-test``)
+- ``grade_1120_study.rst``: the release 1.0 layouts timed at 893 ps, the
+  paths sorted by class, top-13 and the fixes
+- ``release_1_1.rst``: tile-M to tile-N and top-14 to top-15, the clean
+  build of release 1.1 at both grades
 - ``handoff_grades.rst``: the hand-off views at both speed grades on the
   1.0 layout, their planted defects, and the top's clock insertion, now
   timed flat

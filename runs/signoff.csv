@@ -1,20 +1,4 @@
 name,figure,value
-dpa_tile,bench_k100_result_set_cycles,250
-dpa_tile,bench_k16_result_set_cycles,166
-dpa_tile,bench_k1_result_set_cycles,151
-dpa_tile,bench_result_set_cycles,406
-dpa_tile,cell_area_um2,3366.22
-dpa_tile,core_area_um2,5674.61
-dpa_tile,die_area_um2,5838.49
-dpa_tile,excepted_endpoints,0
-dpa_tile,exceptions,1
-dpa_tile,hold_slack_ns,0.005743
-dpa_tile,period_ns,0.943
-dpa_tile,power_mw,3.81149
-dpa_tile,setup_slack_ns,0.078527
-dpa_tile,synth_cells,20245
-dpa_tile,timed_endpoints,25017
-dpa_tile,wire_length_um,97807.5
 dpa_tile_1060,bench_k100_result_set_cycles,250
 dpa_tile_1060,bench_k16_result_set_cycles,166
 dpa_tile_1060,bench_k1_result_set_cycles,151
@@ -47,19 +31,35 @@ dpa_tile_1120,setup_slack_ns,0.0615
 dpa_tile_1120,synth_cells,20245
 dpa_tile_1120,timed_endpoints,25017
 dpa_tile_1120,wire_length_um,98505.9
-mirid_dpa,bench_k100_result_set_cycles,250
-mirid_dpa,bench_k16_result_set_cycles,166
-mirid_dpa,bench_k1_result_set_cycles,151
-mirid_dpa,bench_result_set_cycles,406
-mirid_dpa,cell_area_um2,1278.64
-mirid_dpa,core_area_um2,67970.9
-mirid_dpa,die_area_um2,70482.2
-mirid_dpa,excepted_endpoints,0
-mirid_dpa,exceptions,1
-mirid_dpa,hold_slack_ns,0.007174
-mirid_dpa,period_ns,0.943
-mirid_dpa,power_mw,67.8548
-mirid_dpa,setup_slack_ns,0.044554
-mirid_dpa,synth_cells,6079
-mirid_dpa,timed_endpoints,11074
-mirid_dpa,wire_length_um,163130
+mirid_dpa_1060,bench_k100_result_set_cycles,250
+mirid_dpa_1060,bench_k16_result_set_cycles,166
+mirid_dpa_1060,bench_k1_result_set_cycles,151
+mirid_dpa_1060,bench_result_set_cycles,406
+mirid_dpa_1060,cell_area_um2,1261.14
+mirid_dpa_1060,core_area_um2,67970.9
+mirid_dpa_1060,die_area_um2,70482.2
+mirid_dpa_1060,excepted_endpoints,0
+mirid_dpa_1060,exceptions,1
+mirid_dpa_1060,hold_slack_ns,0.005883
+mirid_dpa_1060,period_ns,0.943
+mirid_dpa_1060,power_mw,67.7759
+mirid_dpa_1060,setup_slack_ns,0.087213
+mirid_dpa_1060,synth_cells,5904
+mirid_dpa_1060,timed_endpoints,11104
+mirid_dpa_1060,wire_length_um,162605
+mirid_dpa_1120,bench_k100_result_set_cycles,250
+mirid_dpa_1120,bench_k16_result_set_cycles,166
+mirid_dpa_1120,bench_k1_result_set_cycles,151
+mirid_dpa_1120,bench_result_set_cycles,406
+mirid_dpa_1120,cell_area_um2,1261.14
+mirid_dpa_1120,core_area_um2,67970.9
+mirid_dpa_1120,die_area_um2,70482.2
+mirid_dpa_1120,excepted_endpoints,0
+mirid_dpa_1120,exceptions,1
+mirid_dpa_1120,hold_slack_ns,0.005883
+mirid_dpa_1120,period_ns,0.893
+mirid_dpa_1120,power_mw,70.4421
+mirid_dpa_1120,setup_slack_ns,0.037213
+mirid_dpa_1120,synth_cells,5904
+mirid_dpa_1120,timed_endpoints,11104
+mirid_dpa_1120,wire_length_um,162605
