@@ -11,7 +11,7 @@ since nothing was simulated at that stage.
 
 Bench runs named below are runs of ``tb/mirid_dpa_tb.sv``. Figures from the
 flow name their run (``runs/README.rst``). tile-L and top-12 are the clean
-build of release 1.0.
+build of release 1.0, and tile-N and top-15 that of release 1.1.
 
 .. list-table::
    :header-rows: 1

@@ -14,9 +14,11 @@ ports and their protocol are specified in ``doc/interface.rst``, and the
 floorplan and clock plan in ``doc/specification.rst``.
 
 Unless a table says otherwise, the figures here come from the clean sign-off
-build of commit 75bc5dc: run tile-L for the tile and run top-12 for the top
-(``runs/README.rst``). Every table names its run, so its figures can be
-replaced when a later build is signed off.
+build of commit 4097f82: run tile-N for the tile and run top-15 for the top
+(``runs/release_1_1.rst``). That build is one layout of each level, built to
+893 ps and signed off at both grades. Where a figure depends on the grade, it
+is given for each, as 1.12 GHz / 1.06 GHz. Every table names its run, so its
+figures can be replaced when a later build is signed off.
 
 Outline and layers
 ------------------
@@ -40,8 +42,8 @@ the chip's bumps give it (see Power).
      - direction
      - signals
      - power
-     - signal wire, top-12 (um)
-     - signal wire, one tile, tile-L (um)
+     - signal wire, top-15 (um)
+     - signal wire, one tile, tile-N (um)
    * - M1
      - vertical
      - cell pins only
@@ -52,38 +54,38 @@ the chip's bumps give it (see Power).
      - horizontal
      - top and tiles
      - follow-pin rails
-     - 22,011
-     - 21,859
+     - 22,643
+     - 21,754
    * - M3
      - vertical
      - top and tiles
      -
-     - 64,249
-     - 40,107
+     - 68,857
+     - 40,487
    * - M4
      - horizontal
      - top and tiles, SRAM pins
      - the SRAMs' own straps
-     - 28,358
-     - 26,541
+     - 30,125
+     - 27,517
    * - M5
      - vertical
      - top and tiles, the block's pins
      - stripes every 2.7 um in the strip and channels, the tiles' grid
-     - 23,822
-     - 7,808
+     - 21,931
+     - 7,824
    * - M6
      - horizontal
      - top and tiles
      - stripes every 2.7 um in the strip and channels, the tiles' grid
        and supply pins
-     - 17,639
-     - 1,493
+     - 15,540
+     - 924
    * - M7
      - vertical
      - top only (the buses over the tiles, the clock trunk)
      - a VDD and a VSS strap, 0.288 um wide, every 10.8 um over the whole die
-     - 7,051
+     - 3,508
      - 0
    * - M8
      - horizontal
@@ -118,7 +120,7 @@ south edge between the two activation SRAMs, grouped by interface. Each bus
 runs in bit order with bit 0 at its west end, and adjacent pins are at least
 one M5 track (0.048 um) apart. The east and west edges carry no pins.
 
-.. list-table:: Signal pins (``6_final.odb`` of top-12, x of the pin centres)
+.. list-table:: Signal pins (``6_final.odb`` of top-15, x of the pin centres)
    :header-rows: 1
 
    * - edge
@@ -227,7 +229,7 @@ Clock
 -----
 
 The block's own tree starts at ``clk_core`` and reaches the 39,352 tile
-flops, the 1,691 flops of the top and the five SRAM clock pins. The chip's
+flops, the 1,697 flops of the top and the five SRAM clock pins. The chip's
 tree sees each copy as one clock sink with the insertion delay below. The
 figures are from ``make check-clock`` on the routed design with the sign-off
 extraction, at SS and without the OCV derate, as the specification measures
@@ -235,44 +237,44 @@ them. They count from the input of the tap buffer. The constraints drive the
 pin through a ``BUFx4_ASAP7_75t_R`` model, which puts that input 6.4 ps after
 the edge at the pin.
 
-.. list-table:: Clock arrival at SS (top-12, ``make check-clock``)
+.. list-table:: Clock arrival at SS (top-15, ``make check-clock``, both grades)
    :header-rows: 1
 
    * - from the tap buffer's input to
      - arrival
      - limit or budget
    * - the eight tile clock pins
-     - 187.5 to 188.3 ps (spread 0.8 ps)
+     - 190.0 to 190.3 ps (spread 0.3 ps)
      - 280 ps, spread 20 ps
    * - the flops of a tile, from its own pin
-     - 158.6 to 185.7 ps (skew 26.9 ps)
+     - 159.2 to 185.4 ps (skew 26.1 ps)
      - 350 ps, skew 80 ps
    * - every register of both levels (insertion)
-     - 338.4 to 373.8 ps
+     - 342.8 to 375.7 ps
      - 595 ps
    * - skew over the array
-     - 35.5 ps
+     - 33.0 ps
      - 100 ps
    * - the five SRAM clock pins
-     - 350.8 to 353.8 ps
+     - 346.4 to 363.3 ps
      -
 
 At TT and FF the insertion over both levels comes from the top's timing
 models, which ``make handoff`` times flat at every corner (see Hand-off
 views). The models count from the pin itself with no driver on it and leave
 out the OCV derate, so their figures are not those of ``make check-clock``.
-The SS model, for example, states 317.3 to 368.3 ps for the rising edge
-where the table above has 338.4 to 373.8 ps. The sign-off command puts the
-mean clock arrival at the top's own registers at 227.9 ps at FF, against
-350.5 ps at SS (top-12). The tile's FF timing model puts its flops 87.4 to
-114.5 ps behind its clock pin (tile-L).
+The SS model, for example, states 322.2 to 370.1 ps for the rising edge
+where the table above has 342.8 to 375.7 ps. The sign-off command puts the
+mean clock arrival at the top's own registers at 231.2 ps at FF, against
+356.0 ps at SS (top-15, both grades). The tile's FF timing model puts its
+flops 87.0 to 114.9 ps behind its clock pin on the rising edge (tile-N).
 
 The stream budgets below count from the mean clock arrival at the top's
 registers, so the chip's registers that drive and capture the streams should
-be clocked at that mean. The block's 400 port registers lie within 11.5 ps of
-it at SS and 9.2 ps at FF (top-12). Clock-pin slew at TT is at most 39.2 ps at
-the top's registers (top-12) and 36.2 ps inside a tile (tile-L), against the
-kit's 60 ps.
+be clocked at that mean. The block's 468 port registers lie within 13.0 ps of
+it at SS and 11.0 ps at FF (top-15). Clock-pin slew at TT is at most 44.5 ps at
+the top's registers (top-15) and 29.5 ps inside a tile (tile-N), against the
+kit's 60 ps. These figures hold for both grades.
 
 Port timing
 -----------
@@ -351,42 +353,51 @@ register slice whose entries load on the write side alone (design review
 DR-18). In release 1.0 it drove the clock gates of the egress output and
 skid registers and was the block's worst setup path.
 
-.. list-table:: Worst port paths (sign-off command, top-12)
+.. list-table:: Worst port paths (sign-off command, top-15, 1.12 GHz / 1.06 GHz)
    :header-rows: 1
 
    * - check
      - slack
      - path
    * - setup, func, SS
-     - +44.6 ps
-     - ``m_axis_res_tready`` to the clock gate of the first word of the egress
-       skid buffer
+     - +37.2 / +87.2 ps
+     - ``rst_n`` into its reset register
+   * - setup, func, SS
+     - +46.8 / +96.8 ps
+     - ``m_axis_res_tready`` into the egress credit count
    * - output setup, func, SS
-     - +89.3 ps
-     - last flop of ``u_tile_e3``'s chain to ``scan_out[3]``
+     - +47.6 / +97.6 ps
+     - the egress read pointer through the 3:1 multiplexer to
+       ``m_axis_res_tdata[36]``
    * - hold, func and shift, FF
-     - +12.9 ps
-     - ``s_axis_wgt_tdata[126]`` into its capture register
+     - +5.9 ps, both
+     - ``s_axis_wgt_tdata[99]`` into its capture register
    * - hold, shift, FF
-     - +8.3 ps
-     - ``scan_en`` to the scan enable of an egress output register (see Scan)
+     - +20.4 ps, both
+     - ``scan_en`` to the scan enable of an activation skid buffer register
+       (see Scan)
    * - output hold, func and shift, FF
-     - +54.5 ps
-     - ``m_axis_res_tdata[17]`` from its output register
+     - +58.1 ps, both
+     - ``m_axis_res_tdata[11]`` from an egress entry
    * - output setup, shift, SS
-     - +7,246.3 ps
-     - ``scan_out[3]``, as in func
+     - +7,258.8 ps, both
+     - last flop of ``u_tile_e3``'s chain to ``scan_out[1]``
+
+The worst port path is now ``rst_n`` into the reset register beside its pin,
+at both grades. ``m_axis_res_tready`` follows 9.6 ps behind it, and no longer
+reaches a clock gate.
 
 The minimum outside delays are 0, so the chip's data must not change before
-the block's mean register clock arrival. The stream inputs keep only +12.9 ps
+the block's mean register clock arrival. The stream inputs keep only +5.9 ps
 of hold at FF. Any amount by which the chip's launching clock leads the
 block's registers has to be covered on the chip's side.
 
-Inside the block, the top's worst hold at FF is +7.17 ps (top-12), from the
-activation skid buffer into the write data of ``u_act_sram_b``. The tile
-places its S3 logic in the bit slices and repairs setup to a 50 ps margin.
-Its worst setup at SS is +78.5 ps and its worst hold at FF +5.74 ps
-(tile-L).
+Inside the block, the top's worst hold at FF is +5.88 ps (top-15, both
+grades), from the activation skid buffer into the write data of
+``u_act_sram_a``. The tile places its S3 logic in the bit slices and repairs
+setup to a 50 ps margin. Its worst setup at SS is +61.5 / +111.5 ps, from
+the reconstruction's lane select into a lane's operand register, and its
+worst hold at FF is +5.84 ps at both grades (tile-N).
 
 Reset
 -----
@@ -409,7 +420,7 @@ offered then is taken and counts normally. The interface specification
 (Reset) gives the full table, and the testbench's ``reset`` run checks it.
 ``make reset-x`` starts the top from unknown registers, applies a one-edge
 reset, and finds no control output unknown in the 598 cycles after it
-(top-12).
+(top-15).
 
 After a scan shift the bins hold the shifted pattern, so functional use must
 start with a reset.
@@ -418,11 +429,11 @@ Scan
 ----
 
 Every flop is a scan flop, and every clock gate takes ``scan_en`` on its
-test enable, so all 41,043 flops shift. Each tile has four chains from its
+test enable, so all 41,049 flops shift. Each tile has four chains from its
 south edge to its north edge, and the top joins the four tiles of a column
 chain by chain. The strip's own flops form two more chains.
 
-.. list-table:: Chains (top-12, ``make scan-shift`` on the final netlists)
+.. list-table:: Chains (top-15, ``make scan-shift`` on the final netlists)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bit
@@ -447,17 +458,17 @@ chain by chain. The strip's own flops form two more chains.
      - true
    * - 8
      - the strip's flops, west half
-     - 845
-     - inverted
+     - 848
+     - true
    * - 9
      - the strip's flops, east half
-     - 846
-     - true
+     - 849
+     - inverted
 
 ASAP7 scan flops have only an inverted output, and each flop's scan input
 takes the previous flop's inverted output. The shifted data therefore changes
 polarity at every flop, and a chain with an odd number of flops returns its
-input inverted. Of the ten, only chain 8 does. The scan patterns must allow
+input inverted. Of the ten, only chain 9 does. The scan patterns must allow
 for the polarity of each flop.
 
 In shift mode ``clk_core`` runs at 10 ns (100 MHz) with ``scan_en`` at 1.
@@ -467,13 +478,13 @@ Capture runs with ``scan_en`` at 0 under the functional constraints.
 The functional mode holds ``scan_en`` at 0. The shift mode leaves it free
 with the same 2,000 ps outside as the chains, so its tree to the scan enables
 and clock-gate test enables of the tiles and the top is timed at the 10 ns
-period. ``make flat-timing`` times all 41,642 of those pins from
+period. ``make flat-timing`` times all 41,648 of those pins from
 ``scan_en``. The test program may therefore change ``scan_en`` from the mean
 clock arrival at the top's registers up to 2,000 ps after it, in a cycle of
 the 10 ns shift clock. A change within a cycle at the functional period is
 not timed.
 
-.. list-table:: ``scan_en`` in shift mode (top-12)
+.. list-table:: ``scan_en`` in shift mode (top-15, both grades)
    :header-rows: 1
 
    * - check
@@ -481,21 +492,21 @@ not timed.
      - pins in the tiles, ``make flat-timing``
      - worst of the mode, sign-off command
    * - setup, SS
-     - +6,998.7 ps
-     - +7,049.0 ps
-     - +6,998.7 ps, ``scan_en`` to a scan enable in ``u_act_feeder``
+     - +7,041.7 ps
+     - +7,097.8 ps
+     - +7,041.7 ps, ``scan_en`` to a scan enable in ``u_wgt_ingress``
    * - setup, FF
-     - +7,367.3 ps
-     - +7,367.3 ps
-     - +7,396.9 ps, ``scan_en`` to the ``scan_en`` pin of ``u_tile_e3``
+     - +7,414.8 ps
+     - +7,414.8 ps
+     - +7,439.5 ps, ``scan_en`` to the ``scan_en`` pin of ``u_tile_e3``
    * - hold, SS
-     - +46.8 ps
-     - +285.2 ps
-     - +32.4 ps, a scan hop in the strip, not on ``scan_en``
+     - +64.5 ps
+     - +197.5 ps
+     - +29.9 ps, a scan hop in the strip, not on ``scan_en``
    * - hold, FF
-     - +8.3 ps
-     - +147.6 ps
-     - +7.17 ps, the SRAM write data as in func, not on ``scan_en``
+     - +20.4 ps
+     - +107.1 ps
+     - +5.88 ps, the SRAM write data as in func, not on ``scan_en``
 
 The sign-off command times each tile through its view, so its setup at FF
 ends at the tile's pin.
@@ -507,7 +518,7 @@ The block has one supply domain, VDD and VSS, with no power switches and no
 level shifters. The supply enters only through the M9 straps, which are the
 block's supply pins: 16 of each net, 1.6 um wide, running from y = 2.151 um
 to 414.189 um. VSS straps are centred at x = 2.345 + 10.8k um and VDD straps
-at x = 4.945 + 10.8k um, for k = 0 to 15 (top-12).
+at x = 4.945 + 10.8k um, for k = 0 to 15 (top-15).
 
 The drop analysis assumes 16 um bumps on a 32.4 um grid centred on the die.
 That is five columns at x = 19.845 + 32.4i um and twelve rows at
@@ -520,70 +531,74 @@ them against the floorplan. If the chip's bumps differ, the drop at the top
 has to be analysed again with the chip's feed points.
 
 Power was taken at TT on the testbench's sustained workload (ten result sets
-at K = 256 and G = 2 with every stream valid and ready, 4.83 us at the
-bench's 0.944 ns period). The activity comes from a simulation without cell
-delays, so glitch power is left out.
+at K = 256 and G = 2 with every stream valid and ready). The bench runs
+``clk_core`` 1 ps above the grade's period, so the workload takes 4.58 us at
+0.894 ns for 1.12 GHz and 4.83 us at 0.944 ns for 1.06 GHz. The activity
+comes from a simulation without cell delays, so glitch power is left out.
 
-.. list-table:: Power at TT on the workload
+.. list-table:: Power at TT on the workload (1.12 GHz / 1.06 GHz)
    :header-rows: 1
 
    * - part
      - power
      - basis
    * - eight tiles
-     - 30.5 mW
-     - 3.81 mW each, from the tile's own sign-off run (tile-L)
+     - 32.1 / 30.4 mW
+     - 4.01 / 3.80 mW each, from the tile's own sign-off runs (tile-N)
    * - the top's own cells
-     - 3.4 mW
-     - top-12
+     - 3.6 / 3.4 mW
+     - top-15
    * - five SRAMs (estimate)
-     - 34.0 mW
-     - the power of the SRAMs' typical-only Liberty models (15.0 mW), and
-       on top of it the specification's assumed 5 mW for each 256x128 SRAM
-       and 3 mW for each smaller one (19 mW)
+     - 34.8 / 34.0 mW
+     - the power of the SRAMs' typical-only Liberty models (15.8 / 15.0 mW),
+       and on top of it the specification's assumed 5 mW for each 256x128
+       SRAM and 3 mW for each smaller one (19 mW)
    * - the block
-     - 67.9 mW
-     - top-12
+     - 70.4 / 67.8 mW
+     - top-15
 
 The sign-off command takes each SRAM's power from its Liberty model and then
 adds the specification's assumed figure to each instance (``power.macro_mw``
 in ``signoff/mirid_dpa.limits.toml``), rather than using the assumption in
 place of the model's figure. The SRAMs are thus counted twice, once by their
-models and once by the assumption. The block's 67.9 mW and the top's drop
-below include both, so the power is 15.0 mW above what the specification's
-assumption alone gives, and the drop is correspondingly higher.
+models and once by the assumption. The block's 70.4 / 67.8 mW and the top's
+drop below include both, so the power is 15.8 / 15.0 mW above what the
+specification's assumption alone gives, and the drop is correspondingly
+higher.
 
 The static drop limit of 3% a rail is shared as 1% inside a tile and 2% at
 the top, because the drops of the two levels add. The drop is taken against
 the 0.70 V of TT at the workload's power. The tile is analysed with ideal
-supplies at its own M6 pins, and the top with each tile drawing its 3.81 mW.
+supplies at its own M6 pins, and the top with each tile drawing its
+4.01 / 3.80 mW.
 
-.. list-table:: Static IR drop
+.. list-table:: Static IR drop (1.12 GHz / 1.06 GHz)
    :header-rows: 1
 
    * - rail
-     - tile (tile-L), share 1%
-     - top (top-12), share 2%
+     - tile (tile-N), share 1%
+     - top (top-15), share 2%
      - both levels, limit 3%
    * - VDD
-     - 0.47% (3.26 mV)
-     - 1.03% (7.24 mV)
-     - 1.50%
+     - 0.52% (3.62 mV) / 0.49% (3.43 mV)
+     - 1.06% (7.41 mV) / 1.03% (7.21 mV)
+     - 1.58% / 1.52%
    * - VSS
-     - 0.47% (3.26 mV)
-     - 1.44% (10.10 mV)
-     - 1.91%
+     - 0.47% (3.27 mV) / 0.44% (3.10 mV)
+     - 1.48% (10.35 mV) / 1.44% (10.09 mV)
+     - 1.95% / 1.88%
 
 The sum is an upper bound, because the worst points of the two levels lie
 in different places (the tile's clock root, the top's weight and result
 SRAMs).
 
 Figures that rest on the SRAMs' typical-only models are estimates. They are
-the SRAMs' share of the power above, so the block's 67.9 mW, the top's drop
-and its sum with the tile's, and the timing of every path into or out of an
-SRAM. The constraints derate the SRAMs' single typical view by 10% each way
-at SS and FF. Of the worst paths given in this note, only the top's hold at
-FF (+7.17 ps, into the write data of ``u_act_sram_b``) touches an SRAM.
+the SRAMs' share of the power above, so the block's 70.4 / 67.8 mW, the
+top's drop and its sum with the tile's, and the timing of every path into or
+out of an SRAM. The constraints derate the SRAMs' single typical view by 10%
+each way at SS and FF. Of the worst paths given in this note, only the top's
+hold at FF (+5.88 ps, into the write data of ``u_act_sram_a``) touches an
+SRAM.
 
 What was not checked
 --------------------
@@ -592,8 +607,8 @@ What was not checked
   windows with its default seed: 36 of the tile's 64 and 143 of the top's
   714. Outside those windows each die is covered by the router's own checker
   and the LVS trace. In the windows, no marker lies outside the rules that
-  stock ASAP7 blocks also break (14 rules with 15,581 markers in the tile, 16
-  with 81,057 at the top), and those rules are not judged.
+  stock ASAP7 blocks also break (14 rules with 15,563 markers in tile-N, 16
+  with 80,975 in top-15), and those rules are not judged.
 - There is no metal fill. The platform has no fill rule file and the kit's
   rules set no density limit, so every row is filled with filler and decap
   cells instead.
@@ -681,9 +696,10 @@ derate. ``flow/handoff/views.tcl`` then writes those figures into the arcs
 of every grade's model. Neither ``write_timing_model`` nor the tile's model
 gives them. The tool ends an arc at a tile pin whenever a tile flop is the
 earliest or latest sink, and the tile's model states its own tree for an
-ideal edge at its pin, while the tile pins see 7.8 to 12.7 ps of transition
-in the block. With the tiles as their models, the latest figure fell 1.9 to
-3.5 ps short of the latest flop (``runs/handoff_grades.rst``).
+ideal edge at its pin, while the tile pins see a transition of their own in
+the block (7.8 to 12.7 ps on the 1.0 layout, ``runs/handoff_grades.rst``).
+With the tiles as their models, the latest figure of top-15 fell 0.1 to
+3.6 ps short of the latest flop at SS and TT, where that flop is in a tile.
 
 .. list-table:: The top's insertion, both grades (ps, from an ideal edge at ``clk_core``, without OCV derate)
    :header-rows: 1
@@ -694,25 +710,26 @@ in the block. With the tiles as their models, the latest figure fell 1.9 to
      - fall, earliest
      - fall, latest
    * - SS
-     - 317.3
-     - 368.3
-     - 332.6
-     - 397.3
+     - 322.2
+     - 370.1
+     - 340.7
+     - 398.3
    * - TT
-     - 248.7
-     - 286.7
-     - 261.6
-     - 303.2
+     - 251.6
+     - 289.9
+     - 265.5
+     - 306.0
    * - FF
-     - 209.2
-     - 242.3
-     - 218.6
-     - 255.6
+     - 210.6
+     - 246.1
+     - 220.0
+     - 260.0
 
-These come from ``make handoff`` at commit 40b5f8d on the 1.0 layout
-(tile-L, top-12). The earliest sink is a flop of the top's activation feeder
-at every corner and edge but FF fall, where it is a tile flop, and the latest
-is a flop in the northwest tile (``u_tile_w3``) everywhere. The hand-off's
+These come from ``make handoff`` in the clean build of commit 4097f82
+(tile-N, top-15). The earliest sink is a flop of the top's activation feeder
+at every corner and edge but FF fall, where it is a flop of the result
+collector. The latest is a flop in the southwest tile (``u_tile_w0``) at SS
+and TT, and a flop of the weight skid buffer at FF. The hand-off's
 ``README.txt`` names the sink at each end for every grade, corner and edge.
 
 The models are written from the functional constraints with ``scan_en`` left
