@@ -131,6 +131,37 @@ figure that does not follow the period is equal at both grades.
      - clean
      - clean
 
+``make release`` then ran the sign-off command with ``--release`` at both
+levels and both grades on the same build, with the ``runs/signoff.csv`` that
+the run had just recorded. The release bars allow nothing open, and the
+record check compares every main figure with that file. All four passed in
+27 minutes, two threads for each tile run and five for each top run:
+
+.. code-block:: text
+
+   PASS tile-release-1120   1508 s
+   PASS tile-release-1060   1575 s
+   PASS top-release-1060   1609 s
+   PASS top-release-1120   1626 s
+   release: 4 passed, 0 failed
+
+   SIGNOFF PASS dpa_tile_1120: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpa_tile_1060: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mirid_dpa_1120: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mirid_dpa_1060: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` wrote the 50 views of both levels and both grades with
+their manifest, and ``make handoff-check`` read each one back (36 checks)
+and passed. The manifest of this run names commit 4097f82 with a local
+change, which is ``runs/signoff.csv`` as the run had just recorded it.
+
+The kit's deck also ran on one more draw of windows at each level
+(``signoff run --only drc --seed N``): seed 4 for the tile (36 windows)
+and seed 2 for the top (143 windows). Both passed with no marker beyond a
+stock block's. ``make flat-timing`` takes the newest sign-off extraction
+of the layout it times. Both grades' runs extract the same layout, and the
+1120 flat run read the 1060 run's files.
+
 The top's worst setup path at 893 ps is ``rst_n``, which lands in a reset
 register beside its pin with 600 ps outside. ``m_axis_res_tready`` now ends
 in the egress credit count at +46.8 ps, against -5.4 ps for the 1.0 layout at

@@ -5,113 +5,153 @@ cycle it forms 32 exact BF16 products, accumulates them in exponent-indexed
 FP32 bins, and after each dot product of up to 256 terms rounds once to
 FP32, bit-exact against the reference model. Eight hardened tiles
 (`dpa_tile`, four lanes each) sit under the top (`mirid_dpa`) with five
-SRAMs, in ASAP7 at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
+SRAMs, in ASAP7 at SS, 0.63 V, 100 C. It comes in two speed grades of
+`clk_core`, 1.12 GHz (893 ps) and 1.06 GHz (943 ps), from one layout.
 
 <img src="runs/pictures/mirid_dpa_route.png" width="150" alt="mirid_dpa routed: eight tiles in two columns above the SRAM strip, the buses in the center channel">
 
-The picture is the routed top of run top-12, from the flow's final report.
+The picture is the routed top of run top-15, from the flow's final report.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 23c11dd (tag `v1.0`). Both
-levels are signed off at their targets. `make signoff` on a clean clone of
-the release commit rebuilt the tile and the top from the sources to GDS and
-gave SIGNOFF PASS for `dpa_tile` (tile-L) and for `mirid_dpa` (top-12),
-every one of the project's own checks passed, and `make handoff` built and
-checked the hand-off views. `make release` (the sign-off command with
-`--release` at both levels) then passed on the same build. The same runs
-on a clean clone of commit 75bc5dc, which differs from the release commit
-only in files that the build does not read, had given the same figures and
-a byte-identical tile database. `runs/release.rst` records the runs, and
-the figures below come from them and are in `runs/signoff.csv`.
+Release 1.1 is the commit that brings this section (tag `v1.1`). It adds the 1.12 GHz grade and keeps
+the 1.06 GHz grade of release 1.0. Both levels are signed off at both
+grades. `make signoff` on a clean clone of commit 4097f82 rebuilt the
+tile and the top from the sources to GDS, once, to the 1.12 GHz grade. It
+then gave SIGNOFF PASS for `dpa_tile_1120`, `dpa_tile_1060`,
+`mirid_dpa_1120` and `mirid_dpa_1060` (tile-N and top-15), every
+one of the project's own checks passed at each grade where its figures
+differ, and `make handoff` built and checked the views of both grades.
+`make release` (the sign-off command with `--release` at both levels and
+both grades) then passed on the same build. The release commit differs
+from 4097f82 only in documents, run records, pictures, `runs/signoff.csv` as
+that run recorded it and the recipe of `make grade-study`, none of which the
+build reads.
+`runs/release_1_1.rst` records the runs, and the figures below come from
+them and are in `runs/signoff.csv`.
 
-RTL freeze: the RTL is frozen as it stands since commit 4ec3bd5 (`rtl/`).
-Later RTL changes need a reason from a report, a review finding or a
-failing test, and none was made. Coverage is 100% of lines and branches in
-the tile and 99.2% of lines (470 of 474) and 99.1% of branches (214 of 216)
-at the top, where the misses are the reset counters that arm the
-assertions of the activation ingress and the result egress. CI checks
-coverage and mutants.
+### Speed grades
 
-The die is 169.29 x 416.34 um (70,482 um2), inside the locked goal of
-70,500 um2. It follows from the tile's 76.41 um square outline (5,838.5 um2
-against 5,840 um2) at 58% planned utilization, an 11.93 um center channel
-and about 1.1 um between the tiles of a column, the south strip of SRAMs
-and the north margin for the clock entry.
+The make variable `GRADE` selects a grade in MHz: 1120 (893 ps) or 1060
+(943 ps). The flow reads it through the environment into both `func.sdc`
+files and synthesis and builds at 1120, the default. The sign-off
+configurations take it as `-D grade=1120` or `-D grade=1060`, each grade
+with its own design description (`designs/LEVEL_GRADE.json`), its own name
+(`dpa_tile_1120` and so on) and its own rows in `runs/signoff.csv`. The
+1.06 GHz grade is the same layout timed at 943 ps: one GDS with two bins,
+sorted at test as a chip team stocks them. Hold, the clock tree, scan, the
+floorplan and the layout checks do not depend on the period, so they run
+once. Setup, the port budgets, flat timing, the power behind the drop and
+the hand-off's timing views run for each grade. The port budgets keep their
+picoseconds at both grades, so the array's share of each port path is
+50 ps smaller at 893 ps (`doc/specification.rst`, Speed grades).
 
-| target | specification | measured | run |
-|---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS dpa_tile (27 passed); top SIGNOFF PASS mirid_dpa (29 passed) | tile-L, top-12 |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 943 ps | tile +78.5 ps, top +44.6 ps; flat over both levels +44.6 ps | tile-L, top-12 |
-| hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.74 ps, top +7.17 ps; flat over both levels +5.7 ps | tile-L, top-12 |
-| `scan_en` at the 10 ns shift period | timed | all 41,642 SE and test-enable pins; setup +6,999 ps at SS, hold +8.3 ps at FF, flat | top-12 (`make flat-timing`) |
-| result set at K = 256 | at most 406 cycles | 406 | bench `workload` |
-| clock insertion delay | 595 ps to any flop, 350 ps in a tile | 373.8 ps to any flop, 185.7 ps in a tile, 188.3 ps to the tile pins | top-12 (`make check-clock`) |
-| clock skew | 100 ps over the array, 80 ps in a tile | 35.5 ps over the array, 26.9 ps in a tile, tile pins within 0.8 ps | top-12 (`make check-clock`) |
-| clock-pin slew at TT | 60 ps (ASAP7) | tile 36.2 ps, top 39.2 ps | tile-L, top-12 |
-| SLVT share | at most 25% in each tile and the top | tile 16.0%, top 0.0% | tile-L, top-12 |
-| tile utilization | 58% | 60.2% routed, after the hold ECO | tile-L |
-| outline | goals of 5,840 um2 (tile) and 70,500 um2 (top) | 5,838.5 um2 and 70,482 um2 | tile-L, top-12 |
-| channels between tiles | at most 12 um | 11.928 um center, 0.966 to 1.158 um in a column | top-12 (`make mirid_dpa-check`) |
-| routing layers | tile M1 to M6, top to M7, M8 and M9 power | as specified | tile-L, top-12 |
-| static IR drop | 1% in the tile, 2% at the top | tile 0.47%, top 1.44% (VSS), 1.03% (VDD) | tile-L, top-12 |
-| DRC and LVS | clean | clean at both levels: the router's checker over the whole die, the kit's deck on the sign-off command's samples of 10 um windows (36 of the tile's 64 in each of four draws, 143 of the top's 714 in each of two) with no marker beyond a stock block's, LVS over the whole die | tile-L, top-12 |
-| bin flops on their scripted sites | within 1.5 um after routing | all 3,712 at 0.000 um | tile-L |
-| S3 logic in the bit slices | bin adder in the bit-slice columns | 87.2%, 90.9%, 94.9% and 94.3% of each lane's synthesized S3 cells in its column; 94.1% of the bit cells within 1 um of their slice, the worst 5.26 um | tile-L (`check_floorplan.tcl`) |
-| scan chains | four a tile, ten at the top | 4 x 1,229 to 1,230 flops in the tile; 10 at the top, all 41,043 flops | top-12 (`make scan-shift`) |
-| cells | tile about 24,000, top about 14,000 (planned) | tile 20,245, top 6,079 (synthesis) | tile-L, top-12 |
-| power (TT, workload) | none | tile 3.81 mW, top with its tiles 67.9 mW | tile-L, top-12 |
+### What changed from 1.0
+
+Before anything changed, the 1.0 layouts were timed at 893 ps
+(`runs/grade_1120_study.rst`). Only `m_axis_res_tready` fell short (-5.4 ps
+routed, -31.3 ps at the clock-tree stage), because it drove the clock gates
+of the egress output and skid registers. The egress now ends in a
+three-entry register slice whose entries load on the write side only, so
+the pin reaches only a few flops without clock gates (design review DR-18,
+an RTL change after the freeze). The ports behave as before cycle by cycle:
+`make egress-equiv` proves the new egress equal to 1.0's at its ports
+(unbounded, SymbiYosys), all eleven bench runs pass unchanged at 406 cycles a
+set, and the bench is now built with `--assert`, so the RTL's own assertions
+run. The tile needed no RTL or floorplan change. Its flow maps and repairs to
+the same 50 ps margin at 893 ps, and its hold ECO now also repairs slew and
+capacitance on the extracted parasitics, because the first build at 893 ps
+(tile-M) routed one 97-load select net to 363 ps of slew against 320. The
+ECO's delay-buffer step now times each buffer it adds and takes it out again
+where SS setup would fall under the 60 ps floor (DR-16), and its closing
+check also stops on any slew or capacitance violation; both were seen to
+fail on planted cases. The constraints, uncertainty, derates, repair margin
+and the ECO's floors are those of 1.0.
+
+### Targets
+
+Setup and the figures that follow the period are given for each grade.
+The layout figures are the same at both. 1.0's figures (tile-L, top-12,
+943 ps) stand beside them.
+
+| target | specification | 1.12 GHz (893 ps) | 1.06 GHz (943 ps) | 1.0 at 943 ps | run |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS at both levels | `dpa_tile_1120` 27 passed, `mirid_dpa_1120` 29 passed | `dpa_tile_1060` 27 passed, `mirid_dpa_1060` 29 passed | 27 and 29 passed | tile-N, top-15 |
+| release bars (`--release`) | pass, nothing open | `dpa_tile_1120` 28 passed, `mirid_dpa_1120` 30 passed | `dpa_tile_1060` 28 passed, `mirid_dpa_1060` 30 passed | 28 and 30 passed | tile-N, top-15 |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at the grade's period | tile +61.5 ps, top +37.2 ps; flat over both levels +37.2 ps | tile +111.5 ps, top +87.2 ps; flat +87.2 ps | tile +78.5, top +44.6, flat +44.6 ps | tile-N, top-15 |
+| `m_axis_res_tready` (1.0's worst path) | within its 425 ps budget | +46.8 ps, into the egress credit count | the same path, 50 ps more | +44.6 ps, into an egress clock gate | top-15 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.84 ps, top +5.88 ps; flat +5.8 ps | the same | tile +5.74, top +7.17, flat +5.7 ps | tile-N, top-15 |
+| `scan_en` at the 10 ns shift period | timed | all 41,648 SE and test-enable pins; setup +7,041.7 ps at SS, hold +20.4 ps at FF, flat | the same | 41,642 pins; +6,999 / +8.3 ps | top-15 (`make flat-timing`) |
+| result set at K = 256 | at most 406 cycles | 406 | 406 | 406 | bench `workload` |
+| clock insertion delay | 595 ps to any flop, 350 ps in a tile | 375.7 ps to any flop, 185.4 ps in a tile, 190.3 ps to the tile pins | the same layout | 373.8, 185.7, 188.3 ps | top-15 (`make check-clock`) |
+| clock skew | 100 ps over the array, 80 ps in a tile | 33.0 ps over the array, 26.1 ps in a tile, tile pins within 0.3 ps | the same layout | 35.5, 26.9, 0.8 ps | top-15 (`make check-clock`) |
+| clock-pin slew at TT | 60 ps (ASAP7) | tile 29.5 ps, top 44.5 ps | the same layout | 36.2, 39.2 ps | tile-N, top-15 |
+| SLVT share | at most 25% in each tile and the top | tile 16.2%, top 0.0% | the same layout | 16.0%, 0.0% | tile-N, top-15 |
+| tile utilization | 58% | 60.2% routed, after the hold ECO | the same layout | 60.2% | tile-N |
+| outline | goals of 5,840 um2 (tile) and 70,500 um2 (top) | 5,838.5 um2 and 70,482 um2 | the same layout | the same | tile-N, top-15 |
+| channels between tiles | at most 12 um | 11.928 um center, 0.966 to 1.158 um in a column | the same layout | the same | top-15 (`make mirid_dpa-check`) |
+| routing layers | tile M1 to M6, top to M7, M8 and M9 power | as specified | the same layout | the same | tile-N, top-15 |
+| static IR drop | 1% in the tile, 2% at the top, at the grade's power | tile 0.52%, top 1.48% (VSS), 1.06% (VDD) | tile 0.49%, top 1.44% (VSS), 1.03% (VDD) | 0.47%, 1.44%, 1.03% | tile-N, top-15 |
+| DRC and LVS | clean | clean: the router's checker over the whole die, the kit's deck on the sign-off command's samples of 10 um windows (36 of the tile's 64 in its default draw and seed 4, 143 of the top's 714 in its default draw and seed 2) with no marker beyond a stock block's, LVS over the whole die | the same layout | clean | tile-N, top-15 |
+| bin flops on their scripted sites | within 1.5 um after routing | all 3,712 at 0.000 um | the same layout | the same | tile-N |
+| S3 logic in the bit slices | bin adder in the bit-slice columns | 86.8%, 90.9%, 95.0% and 95.0% of each lane's synthesized S3 cells in its column; 93.8% of the bit cells within 1 um of their slice, the worst 5.26 um | the same layout | 87.2% to 94.9%; 94.1%, 5.26 um | tile-N (`check_floorplan.tcl`) |
+| scan chains | four a tile, ten at the top | 4 x 1,229 to 1,230 flops in the tile; 10 at the top, all 41,049 flops | the same layout | 41,043 flops | top-15 (`make scan-shift`) |
+| cells | tile about 24,000, top about 14,000 (planned) | tile 20,245, top 5,904 (synthesis) | the same layout | 20,245 and 6,079 | tile-N, top-15 |
+| power (TT, workload) | none | tile 4.01 mW, top with its tiles 70.4 mW | tile 3.80 mW, top 67.8 mW | 3.81, 67.9 mW | tile-N, top-15 |
 
 ## What is closed and what is open
 
-Closed at 1.0: the specification (`doc/specification.rst`,
-`doc/interface.rst`), the reference model, the RTL of both levels (frozen),
-the testbench (eleven runs, mutants caught at both levels), both levels
-routed to GDS with SIGNOFF PASS from the sign-off command inside the locked
-outlines, and the hand-off views with the integration notes
-(`doc/integration.rst`). The project's own checks pass: the scan shift
-through every chain, the four-state reset check, flat timing over both
-levels (with `scan_en` in shift), insertion delay and skew over both levels,
-the top's channels and SLVT share, the bump list, and the tile's floorplan,
-bit-slice, S3-placement and clock checks. The review of the signed-off
-layout (DR-14 to DR-16 in `doc/design_review.rst`) is closed: the S3 logic
-sits in the bit slices, `scan_en` is timed, and both untried branches of the
-hold ECO have run on planted misses (`make eco-stage-test`).
-`signoff/pending` lists nothing.
+Closed at 1.1: both grades at both levels with SIGNOFF PASS and the release
+bars on one layout inside the locked outlines, the grade study and the
+egress register slice (DR-18), the hand-off views of both grades with the
+grade in their names and manifest, the top model's clock insertion timed
+flat over both levels (the defect left open at 1.0), and the hold ECO's
+delay-buffer step with a setup check. The project's own checks pass: the
+scan shift through every chain, the four-state reset check, flat timing
+over both levels at each grade (with `scan_en` in shift), insertion delay
+and skew over both levels, the top's channels and SLVT share, the bump list,
+the tile's floorplan, bit-slice, S3-placement and clock checks, and the
+egress equivalence proof. `signoff/pending` lists nothing.
 
 Open, and thin:
 
-- The tile's hold margin at FF (+5.74 ps) rests on its hold ECO, and the
-  ECO's router once stopped with an error on an unchanged pin (tile-J in
-  `runs/tile_bit_slices.rst`) whose cause we did not find.
-- The top's setup slack (+44.6 ps) is on the one unregistered input
-  (`m_axis_res_tready` into the result egress, DR-4). Its hold at FF
-  (+7.17 ps) ends at an SRAM pin, whose timing views are typical only, and
-  flat hold (+5.7 ps) is the tile's own.
-- A few percent of each lane's S3 cells lie just outside its column, and
-  about half of the buffers that repair adds on S3 paths do.
+- The tile's setup at 893 ps (+61.5 ps) is 1.5 ps above the hold ECO's
+  60 ps setup floor. A change that cost the tile 2 ps would stop its flow at
+  the ECO stage, although sign-off would still pass.
+- The tile's hold at FF (+5.84 ps) rests on its hold ECO. The ECO's router
+  once stopped with an error on an unchanged pin (tile-J in
+  `runs/tile_bit_slices.rst`), whose cause we did not find. It did not recur.
+- The top's hold at FF (+5.88 ps) ends at an SRAM pin, whose timing views are
+  typical only, and at the weight stream's capture register: the stream
+  inputs keep +5.9 ps at FF, against +12.9 ps at 1.0. Flat hold (+5.8 ps) is
+  the tile's own.
 - The IR figures are estimates. The drop analysis uses each tile's power
   from its own run and adds the specification's assumed SRAM power to the
   SRAMs' Liberty power, so the SRAMs count twice and the top's drop is
   overstated.
 - The kit's DRC deck has run on the sign-off command's samples of windows
-  only: its default draw and three more for the tile, and its default draw
-  and one more for the top (`runs/release.rst`). The rest of each die is
-  covered by the router's own checker and by LVS, not by the deck.
+  only: its default draw and seed 4 for the tile, its default draw and
+  seed 2 for the top (`runs/release_1_1.rst`) The rest of each die is covered by the router's own
+  checker and by LVS, not by the deck.
 - Metal fill is off. The platform has no fill rule file, so every row is
   filled with filler and decap cells instead.
-- The hold ECO's delay-buffer step inserts without a setup check, and no
-  planted case let the stage pass through it (`runs/tile_eco_branches.rst`).
-- The top's Liberty models of release 1.0 took each tile's tree from the
-  tile's model, which counts from an ideal edge at the tile pin, so their
-  latest insertion is 1.9 to 3.5 ps short of the latest flop at every corner
-  and edge. The hand-off views of 1.1 time it flat (see Hand-off views).
+- The hold ECO's delay-buffer step has never let a planted case pass
+  through it; by our reading of the repair, a leftover that one buffer could
+  fix within the setup floor is one that the repair buffers itself
+  (`runs/tile_eco_branches.rst`). Its setup check reads estimated
+  parasitics, and `repair_timing -hold` itself works without a setup margin,
+  so only the closing check guards the extracted setup.
+- `make egress-equiv` is a zero-delay, two-state proof against release
+  1.0's egress, kept as a fixture, and leaves the modules' own assertions to
+  the bench, which runs them with `--assert`.
 - The activation skid buffer never stores a beat in any run or in a long
   random bench, so its 256 entry flops and their clock gates do not serve
-  the function (DR-17). It is left in place at 1.0, unproved.
+  the function (DR-17). It is left in place, unproved.
+- A few percent of each lane's S3 cells lie just outside its column, and
+  29% to 68% of the buffers that repair adds on S3 paths do.
 - Surviving mutants are listed with the bench's reasons in
-  `runs/function.rst`. The top's two uncovered lines are the assertion
-  arming counters' arm that no simulation from reset can reach.
+  `runs/function.rst`. The top's four uncovered lines are the assertion
+  arming counters that no simulation from reset can reach.
 
 ## Hand-off views
 
@@ -131,6 +171,16 @@ of its own, at its grade and with its corner alone, and each Liberty model
 states the clock pin's insertion delay. The top's is timed flat, with the
 tile's netlist and SPEF under every tile instance, one corner a session.
 
+| view | files for each level (`LEVEL` is `dpa_tile` or `mirid_dpa`) | grades |
+|---|---|---|
+| layout | `LEVEL.gds` | both |
+| abstract | `LEVEL.lef` | both |
+| netlists | `LEVEL.v`, `LEVEL_physical.v` (with physical cells) | both |
+| parasitics | `LEVEL_ss.spef`, `LEVEL_tt.spef`, `LEVEL_ff.spef` | both |
+| timing models | `LEVEL_1120_ss.lib`, `_tt`, `_ff` and `LEVEL_1060_ss.lib`, `_tt`, `_ff` | one each |
+| constraints | `LEVEL_GRADE_func_CORNER.sdc`, `LEVEL_GRADE_shift_CORNER.sdc` for SS, TT and FF | one each |
+| manifest | `MANIFEST.tsv`, `README.txt` | both |
+
 Before it writes a view, `make handoff` holds the databases, constraints and
 tile views to the sign-off report of every grade
 (`build/LEVEL/signoff_GRADE/report.json`, the run of `LEVEL_GRADE`), and
@@ -144,7 +194,8 @@ them. `make handoff-check` reads every view back at every grade. Among other
 things it holds each functional SDC to its grade's clock period and each end
 of the top model's clock insertion at each grade, corner and edge to the
 sinks timed flat again, within 0.5 ps. For both grades `make handoff` took
-289 s on 4 threads (`runs/handoff_grades.rst`). The chip team's
+286 s on 4 threads in the clean build (tile-N, top-15; `runs/handoff_grades.rst`
+records its development). The chip team's
 notes are in `doc/integration.rst`.
 
 ## Building and testing
@@ -153,29 +204,35 @@ The test command is `make ci` (called by `.ci/run`). It runs the model's
 self-test, checks that `tests/cases` is what the model writes, runs the
 sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants`
 checks at both levels, the `LANES` = 3 bench, the four-state reset check,
-the tile through global placement with the project's floorplan and
-constraint checks, and the sign-off command's early run at both levels. It
-ends with a line such as `8 passed, 0 failed`.
+the egress equivalence proof, the tile through global placement with the
+project's floorplan and constraint checks, and the sign-off command's early
+run at both levels, all at the 1.12 GHz grade. It ends with a line such as
+`9 passed, 0 failed`.
 
-`make signoff` rebuilds both levels from the sources to GDS, runs the
-sign-off command in full on each with `--record`, then the project's own
-checks and `make handoff`. From a clean clone it took 62 minutes on 15
-cores (tile-L, top-12). It writes its summary to
-`build/signoff_logs/results` and leaves the figures in `runs/signoff.csv`,
-to be committed. `make release` then runs the sign-off command with
-`--release` at both levels on the same build (summary in
-`build/signoff_logs/release`).
+`make signoff` builds both levels once from the sources to GDS at
+`GRADE=1120`, runs the sign-off command in full on each at both grades with
+`--record`, then the project's own checks (flat timing at each grade) and
+`make handoff`. From a clean clone it took 69 minutes on 15 cores (tile-N,
+top-15). It writes its summary to `build/signoff_logs/results` and leaves
+the figures in `runs/signoff.csv`, to be committed. `make release` then runs
+the sign-off command with `--release` at both levels and both grades on the
+same build (summary in `build/signoff_logs/release`). A stage or check that
+reads the constraints takes the grade from `GRADE` on make's command line,
+for example `make flat-timing GRADE=1060` or `make dpa_tile-signoff
+GRADE=1060`.
 
 Main targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | both levels to GDS, sign-off in full, every own check, the hand-off views |
-| `make release` | the sign-off command's release bars at both levels, after `make signoff` |
+| `make signoff` | both levels to GDS, sign-off in full at both grades, every own check, the hand-off views |
+| `make release` | the sign-off command's release bars at both levels and grades, after `make signoff` |
+| `make grade-study` | a build's databases timed at `GRADE`, setup paths sorted by class (`STUDY_FROM` names the build) |
 | `make handoff`, `make handoff-check` | the hand-off views of both levels with their manifest; reading them back |
 | `make bench`, `make bench-lanes3` | the testbench at `LANES` = 4 or 3 in Verilator |
 | `make cases` | the model's self-test, then `tests/cases` again |
 | `make reset-x` | the four-state reset simulation in Icarus |
+| `make egress-equiv` | the result egress proved equal to release 1.0's at its ports (SymbiYosys) |
 | `make scan-shift` | a shift through every scan chain of the tile and top netlists |
 | `make flat-timing`, `make check-clock` | flat timing over both levels, and insertion delay and skew from the top pin |
 | `make dpa_tile-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-finish` | the tile by stage, each from the database the stage before it saved |
@@ -192,7 +249,8 @@ Build products go to `build/`, which may be a link to a larger disk.
 
 The project needs the `signoff` command (the project's sign-off), OpenROAD
 with OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout,
-OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, GNU make,
+SymbiYosys with Yosys's ABC, OpenROAD-flow-scripts with its ASAP7 platform in
+`$FLOW_HOME`, GNU make,
 `flock`, Python 3 (standard library only) and, for `make handoff`, a Python
 with the `klayout` module in `$PYTHON_EXE`.
 
@@ -201,9 +259,9 @@ with the `klayout` module in `$PYTHON_EXE`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog: `common` (package, clock-gate wrapper), `tile`, `top`, `sram` (wrappers), `macros` (simulation models of the SRAMs) |
-| `tb/`, `tests/` | the testbench, generated cases, the four-state reset check |
+| `tb/`, `tests/` | the testbench, generated cases, the four-state reset check, the egress proof, the ECO stage test |
 | `model/` | the reference model and the case generator |
-| `constraints/` | SDC for each level and mode |
+| `constraints/` | SDC for each level and mode, with the grade's period |
 | `flow/` | the Tcl flow library and each level's settings and hooks |
 | `scripts/` | CI, `make signoff` and the project's own checks |
 | `signoff/` | sign-off configurations and the locked limits |
