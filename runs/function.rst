@@ -53,6 +53,17 @@ design,bench,coverage,mutants``) on the same RTL and bench gave the same. The ti
 repeated. In the top's current draw ``u_sequencer.idle_cycles[5]`` inverted,
 which survived the draw before, is caught by ``stalls``.
 
+Release 1.1 changed the result egress (DR-18). On its clean build (tile-N,
+top-15) the mutant check gave the same counts at both levels: the top 29 of
+30 with 20 of 20 in control logic, the tile 26 of 30 with 17 of 20. The
+top's coverage is 477 of 481 lines and 209 of 211 branches, and the misses
+are the assertion arming counters of the activation ingress and the result
+egress. Since 1.1 ``make bench`` builds the bench with ``--assert``, so the
+RTL's own immediate assertions (the egress's credit, count and pointer
+checks among them) run in all eleven cases. A planted false assertion in
+the egress failed three of them. ``make egress-equiv`` proves the egress's
+ports equal to release 1.0's (``tests/egress_equiv/README.rst``).
+
 The tile's first draw caught only 23 of 30, because every case used bins 7
 and 8. The ``bins`` run was added for that, and the second draw passed. The
 mutants that survive are listed here as the bench's known gaps:

@@ -131,8 +131,8 @@ Open, and thin:
   overstated.
 - The kit's DRC deck has run on the sign-off command's samples of windows
   only: its default draw and seed 4 for the tile, its default draw and
-  seed 2 for the top (`runs/release_1_1.rst`) The rest of each die is covered by the router's own
-  checker and by LVS, not by the deck.
+  seed 2 for the top (`runs/release_1_1.rst`). The rest of each die is
+  covered by the router's own checker and by LVS, not by the deck.
 - Metal fill is off. The platform has no fill rule file, so every row is
   filled with filler and decap cells instead.
 - The hold ECO's delay-buffer step has never let a planted case pass
