@@ -61,7 +61,7 @@ are the assertion arming counters of the activation ingress and the result
 egress. Since 1.1 ``make bench`` builds the bench with ``--assert``, so the
 RTL's own immediate assertions (the egress's credit, count and pointer
 checks among them) run in all eleven cases. A planted false assertion in
-the egress failed three of them. ``make egress-equiv`` proves the egress's
+the egress made the bench fail. ``make egress-equiv`` proves the egress's
 ports equal to release 1.0's (``tests/egress_equiv/README.rst``).
 
 The tile's first draw caught only 23 of 30, because every case used bins 7
