@@ -188,3 +188,34 @@ The first full development build (tile-M, top-14) also failed the four-state
 reset check, since ``m_axis_res_tlast`` came from egress entries without a
 reset. The entries' last flags are now reset (commit 4097f82), and the clean
 run above is of that commit.
+
+Confirming run on the release commit
+------------------------------------
+
+The release commit a95be2a adds to 4097f82 only documents, run records,
+pictures, ``runs/signoff.csv`` as recorded above and the recipe of
+``make grade-study``. ``make signoff`` ran again on a clean clone of it:
+
+.. code-block:: text
+
+   PASS tile-layout        1475 s
+   PASS tile-signoff-1060    603 s
+   PASS tile-signoff-1120    618 s
+   PASS top-layout          965 s
+   PASS top-signoff-1120    859 s
+   PASS top-signoff-1060   1091 s
+   PASS top-floorplan         0 s
+   PASS bumps                 1 s
+   PASS scan-shift          165 s
+   PASS reset-x               1 s
+   PASS flat-timing-1120    110 s
+   PASS flat-timing-1060    121 s
+   PASS check-clock          69 s
+   PASS handoff             299 s
+   signoff: 14 passed, 0 failed; runs/signoff.csv holds the figures of this run
+
+The same four SIGNOFF PASS lines came out. The tile's final database is byte
+for byte the one above, ``runs/signoff.csv`` came out unchanged, and the
+hand-off manifest names commit a95be2a with no local change. ``make release``
+on this second build was started but had not finished when these records
+were committed, so the release bars stand on the first build (4097f82) only.

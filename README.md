@@ -14,7 +14,7 @@ The picture is the routed top of run top-15, from the flow's final report.
 
 ## Release 1.1
 
-Release 1.1 is the commit that brings this section (tag `v1.1`). It adds the 1.12 GHz grade and keeps
+Release 1.1 is commit a95be2a (tag `v1.1`). It adds the 1.12 GHz grade and keeps
 the 1.06 GHz grade of release 1.0. Both levels are signed off at both
 grades. `make signoff` on a clean clone of commit 4097f82 rebuilt the
 tile and the top from the sources to GDS, once, to the 1.12 GHz grade. It
@@ -26,7 +26,10 @@ differ, and `make handoff` built and checked the views of both grades.
 both grades) then passed on the same build. The release commit differs
 from 4097f82 only in documents, run records, pictures, `runs/signoff.csv` as
 that run recorded it and the recipe of `make grade-study`, none of which the
-build reads.
+build reads. `make signoff` on a clean clone of a95be2a itself gave the same
+four SIGNOFF PASS lines, a byte-identical tile database and an unchanged
+`runs/signoff.csv`; `make release` on that second build had not finished
+when this was written, so the release bars stand on the first build.
 `runs/release_1_1.rst` records the runs, and the figures below come from
 them and are in `runs/signoff.csv`.
 
