@@ -217,5 +217,14 @@ pictures, ``runs/signoff.csv`` as recorded above and the recipe of
 The same four SIGNOFF PASS lines came out. The tile's final database is byte
 for byte the one above, ``runs/signoff.csv`` came out unchanged, and the
 hand-off manifest names commit a95be2a with no local change. ``make release``
-on this second build was started but had not finished when these records
-were committed, so the release bars stand on the first build (4097f82) only.
+then passed on this second build as well, in 22 minutes:
+
+.. code-block:: text
+
+   PASS tile-release-1060   1237 s
+   PASS tile-release-1120   1245 s
+   PASS top-release-1120   1293 s
+   PASS top-release-1060   1294 s
+   release: 4 passed, 0 failed
+
+with the same four release lines as above (28 and 30 passed).

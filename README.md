@@ -28,8 +28,7 @@ from 4097f82 only in documents, run records, pictures, `runs/signoff.csv` as
 that run recorded it and the recipe of `make grade-study`, none of which the
 build reads. `make signoff` on a clean clone of a95be2a itself gave the same
 four SIGNOFF PASS lines, a byte-identical tile database and an unchanged
-`runs/signoff.csv`; `make release` on that second build had not finished
-when this was written, so the release bars stand on the first build.
+`runs/signoff.csv`, and `make release` passed on that build too.
 `runs/release_1_1.rst` records the runs, and the figures below come from
 them and are in `runs/signoff.csv`.
 
