@@ -47,7 +47,7 @@ HANDOFF_SDC_NAMES = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_M
   $(foreach corner,$(HANDOFF_CORNERS),$(grade)_$(mode)_$(corner))))
 HANDOFF_FILES = \
   $(foreach level,dpa_tile mirid_dpa,$(HANDOFF)/$(level)/$(level).gds $(HANDOFF)/$(level)/$(level).lef \
-    $(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level)_physical.v \
+    $(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level)_physical.v $(HANDOFF)/$(level)/$(level)_spares.tsv \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).spef) \
     $(foreach name,$(HANDOFF_TIMING_NAMES),$(HANDOFF)/$(level)/$(level)_$(name).lib) \
     $(foreach name,$(HANDOFF_SDC_NAMES),$(HANDOFF)/$(level)/$(level)_$(name).sdc))
@@ -93,13 +93,15 @@ $(HANDOFF_TOP)/mirid_dpa_%.spef:
 	cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$*).spef $@
 
 # Netlists, and the top's abstract with its M9 supply pins
-$(HANDOFF_TILE)/dpa_tile.v $(HANDOFF_TILE)/dpa_tile_physical.v &:
+$(HANDOFF_TILE)/dpa_tile.v $(HANDOFF_TILE)/dpa_tile_physical.v $(HANDOFF_TILE)/dpa_tile_spares.tsv &:
 	$(HANDOFF_TILE_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/layout.tcl RUN_LOG_NAME_STEM=handoff_layout \
-	  HANDOFF_NETLIST=$(CURDIR)/$(HANDOFF_TILE)/dpa_tile.v HANDOFF_PHYSICAL=$(CURDIR)/$(HANDOFF_TILE)/dpa_tile_physical.v
-$(HANDOFF_TOP)/mirid_dpa.v $(HANDOFF_TOP)/mirid_dpa_physical.v $(HANDOFF_TOP)/mirid_dpa.lef &:
+	  HANDOFF_NETLIST=$(CURDIR)/$(HANDOFF_TILE)/dpa_tile.v HANDOFF_PHYSICAL=$(CURDIR)/$(HANDOFF_TILE)/dpa_tile_physical.v \
+	  HANDOFF_SPARES=$(CURDIR)/$(HANDOFF_TILE)/dpa_tile_spares.tsv
+$(HANDOFF_TOP)/mirid_dpa.v $(HANDOFF_TOP)/mirid_dpa_physical.v $(HANDOFF_TOP)/mirid_dpa.lef \
+$(HANDOFF_TOP)/mirid_dpa_spares.tsv &:
 	$(HANDOFF_TOP_RUN) RUN_SCRIPT=$(HANDOFF_SCRIPTS)/layout.tcl RUN_LOG_NAME_STEM=handoff_layout \
 	  HANDOFF_NETLIST=$(CURDIR)/$(HANDOFF_TOP)/mirid_dpa.v HANDOFF_PHYSICAL=$(CURDIR)/$(HANDOFF_TOP)/mirid_dpa_physical.v \
-	  HANDOFF_LEF=$(CURDIR)/$(HANDOFF_TOP)/mirid_dpa.lef
+	  HANDOFF_LEF=$(CURDIR)/$(HANDOFF_TOP)/mirid_dpa.lef HANDOFF_SPARES=$(CURDIR)/$(HANDOFF_TOP)/mirid_dpa_spares.tsv
 
 # Timing models, one grade and corner a session
 # The tile's are written by its own view script, so at the build grade they differ from the

@@ -215,6 +215,9 @@ proc source_through_buffers {net} {
 
 set scan_flops {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set master [[$inst getMaster] getName]
   if {[string match DFF* $master]} {
     fail "[$inst getName] is a $master, not a scan flop"
@@ -376,6 +379,10 @@ if {$slvt > $slvt_limit_pct} {
 if {"DFFHQx4*" ni $::env(DONT_USE_CELLS)} {
   fail "DONT_USE_CELLS leaves out DFFHQx4*"
 }
+
+# Spare clusters
+source $::env(PROJECT_FLOW)/../scripts/check_spares.tcl
+check_spares $block 15.0 [string match 3_* $::env(CHECK_ODB)]
 
 foreach failure $failures {
   puts "FAIL $failure"

@@ -38,9 +38,9 @@ finish() {
   exit 1
 }
 
-# Flops in a netlist, counted by master
+# Flops in a netlist, counted by master. Spare flops stay out of the chains.
 count_flops() {
-  grep -cE '^\s*(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+\s' "$1"
+  grep -E '^\s*(SDF|DFF)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+\s' "$1" | grep -cvE '^\s*\S+\s+spare_'
 }
 
 # Chain c of k chains over n flops: the flow splits the flops evenly, the first chains taking

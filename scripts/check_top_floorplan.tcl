@@ -39,7 +39,11 @@ foreach side {w e} orient {MY R0} {
   dict set columns $side $column
 }
 if {[llength $failures]} {
-  foreach failure $failures {
+  # Spare clusters
+source [file join [file dirname [info script]] check_spares.tcl]
+check_spares $block 30.0 0
+
+foreach failure $failures {
     puts "FAIL $failure"
   }
   exit 1
@@ -100,6 +104,10 @@ if {$cells == 0} {
 set die [$block getDieArea]
 puts [format "die %.3f x %.3f um, %.0f um2" [microns [$die dx]] [microns [$die dy]] \
   [expr {[microns [$die dx]] * [microns [$die dy]]}]]
+
+# Spare clusters
+source [file join [file dirname [info script]] check_spares.tcl]
+check_spares $block 30.0 0
 
 foreach failure $failures {
   puts "FAIL $failure"

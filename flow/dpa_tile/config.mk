@@ -83,6 +83,7 @@ $(STAGES)/1_2_yosys.v: $(SYNTH_SCRIPT)
 $(STAGES)/1_synth.odb: $(POST_SYNTH_TCL) $(PROJECT)/flow/lib/scan.tcl
 $(STAGES)/2_3_floorplan_tapcell.odb: $(TAPCELL_TCL) $(POST_TAPCELL_TCL) $(PROJECT)/flow/dpa_tile/geometry.tcl
 $(STAGES)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL) $(PROJECT)/flow/lib/pins.tcl
-$(STAGES)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(PROJECT)/flow/dpa_tile/slices.tcl $(PROJECT)/flow/dpa_tile/geometry.tcl
+$(STAGES)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(PROJECT)/flow/dpa_tile/slices.tcl $(PROJECT)/flow/dpa_tile/geometry.tcl \
+                             $(PROJECT)/flow/lib/spares.tcl
 $(STAGES)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
-$(STAGES)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(STAGES)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT)/flow/lib/spares.tcl

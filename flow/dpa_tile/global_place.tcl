@@ -2,6 +2,7 @@
 source $::env(PROJECT_FLOW)/dpa_tile/geometry.tcl
 source $::env(PROJECT_FLOW)/dpa_tile/slices.tcl
 source $::env(PROJECT_FLOW)/lib/scan.tcl
+source $::env(PROJECT_FLOW)/lib/spares.tcl
 
 # S3 cells into their slices
 # The placer sees the fixed bin flops but not the slices, and leaves some adder and register cells
@@ -48,3 +49,25 @@ utl::info FLW 935 [format "Moved %d S3 cells into their slices, %.0f um in all."
 estimate_parasitics -placement
 
 scan_stitch scan_in scan_out 4 $::env(SCAN_PORT_BUFFER)
+
+# Spare clusters on a grid over the logic, after the chains so that none joins one. The grid's reach
+# is 2.5 um inside the 15 um that the specification allows, for the rows and flops that a cluster
+# has to step around.
+set west {}
+set south {}
+set east {}
+set north {}
+foreach inst [spare_logic_cells $block] {
+  set box [$inst getBBox]
+  lappend west [$box xMin]
+  lappend south [$box yMin]
+  lappend east [$box xMax]
+  lappend north [$box yMax]
+}
+set logic_box [lmap value [list [tcl::mathfunc::min {*}$west] [tcl::mathfunc::min {*}$south] \
+                                [tcl::mathfunc::max {*}$east] [tcl::mathfunc::max {*}$north]] {
+  expr {double($value) / $units}
+}]
+set clusters [spare_place_clusters $block [spare_grid $logic_box 12.5]]
+spare_dont_touch 0
+utl::info FLW 936 "Placed [llength $clusters] spare clusters over the logic box $logic_box um."

@@ -52,3 +52,29 @@ if {[env_var_exists_and_non_empty HANDOFF_LEF]} {
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
   utl::info FLW 989 "Wrote the abstract [file tail $::env(HANDOFF_LEF)]."
 }
+
+# Spare cells for metal-only ECOs, with the net on each output where an ECO has used one
+set units [[$block getTech] getDbUnitsPerMicron]
+set spares [open $::env(HANDOFF_SPARES) w]
+puts $spares "instance\tmaster\tx_um\ty_um\torientation\toutput_net"
+set count 0
+foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[string match spare_* [$inst getName]] ? [$inst getName] : [continue]}
+}]] {
+  set inst [$block findInst $inst]
+  lassign [$inst getLocation] x y
+  set output -
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && ![string match TIE* [[$inst getMaster] getName]]} {
+      set output [[$pin getNet] getName]
+    }
+  }
+  puts $spares [format "%s\t%s\t%.3f\t%.3f\t%s\t%s" [$inst getName] [[$inst getMaster] getName] \
+                  [expr {double($x) / $units}] [expr {double($y) / $units}] [$inst getOrient] $output]
+  incr count
+}
+close $spares
+if {!$count} {
+  utl::error FLW 990 "No spare cells in [$block getName]."
+}
+utl::info FLW 991 "Wrote $count spare cells to [file tail $::env(HANDOFF_SPARES)]."

@@ -292,6 +292,8 @@ def entries(run, signoffs):
 
         rows.append((f"{here}/{level}.v", odb, layout_log, run, "no fill, decap or tap cells, no supply pins"))
         rows.append((f"{here}/{level}_physical.v", odb, layout_log, run, "every cell, with supply pins"))
+        rows.append((f"{here}/{level}_spares.tsv", odb, layout_log, run,
+                     "spare cells: instance, master, lower-left corner in um, orientation, output net if in use"))
 
         same = len({sha256(spef_source(level, corner)) for corner in CORNERS}) == 1
         spef_note = ("extract_parasitics with rcx_patterns.rules, the platform's one rule set; "

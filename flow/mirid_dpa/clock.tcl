@@ -12,6 +12,10 @@ unset_case_analysis [get_ports scan_en]
 # 10 ns shift period.
 set_false_path -from [get_ports scan_en]
 
+# Spare flops and clock gates are kept out of repair from here on, as the other spares are since placement
+source $::env(PROJECT_FLOW)/lib/spares.tcl
+spare_dont_touch 1
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_timing_helper

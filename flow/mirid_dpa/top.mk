@@ -53,7 +53,8 @@ mirid_dpa-bumps:
 
 # Channels, tile orientation and the SLVT share of the finished top
 mirid_dpa-check:
-	CHECK_ODB=$(TOP_RESULTS)/6_final.odb openroad -no_splash -no_init -threads 1 -exit scripts/check_top_floorplan.tcl
+	CHECK_ODB=$(TOP_RESULTS)/6_final.odb PROJECT_FLOW=$(CURDIR)/flow \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/check_top_floorplan.tcl
 
 # Outline
 # The die follows the tile's LEF size, so a new tile outline also discards the floorplan.
