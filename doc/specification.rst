@@ -659,6 +659,90 @@ setup of paths from ``scan_en``, and repair still keeps the SE pins above the
 hold margin, since hold does not depend on the period. The top's clock stage
 cuts those paths entirely and leaves them to ``shift``.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a fix found after
+the base masks are cut costs metal masks only. The spares come in clusters,
+and one cluster holds enough to build a small gate-level fix: an inverter, a
+buffer, a NAND2, a NOR2, an AOI21, an OAI21, an XOR2, an XNOR2, an AO22, a scan
+flop of the kind the design uses, a clock gate, and its own tie-high and
+tie-low cells. The library has no two-input mux, so the AO22 with the
+cluster's inverter on the select serves as one. All are LVT, the flavour of the
+design's flops, so that a fix is as fast as the logic around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - member
+     - cell
+     - width (um)
+   * - ``flop0``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1.350
+   * - ``icg0``
+     - ``ICGx1_ASAP7_75t_L``
+     - 0.972
+   * - ``xor20``, ``xnor20``
+     - ``XOR2x1_ASAP7_75t_L``, ``XNOR2x1_ASAP7_75t_L``
+     - 0.648 each
+   * - ``ao220``
+     - ``AO22x1_ASAP7_75t_L``
+     - 0.486
+   * - ``aoi210``, ``oai210``
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 0.432 each
+   * - ``nand20``, ``nor20``
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 0.324 each
+   * - ``buf0``, ``inv0``
+     - ``BUFx2_ASAP7_75t_L``, ``INVx2_ASAP7_75t_L``
+     - 0.270, 0.216
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 0.162 each
+
+A cluster is the 13 cells abutted in one row, 6.426 um long and 1.735 um2.
+Cluster ``N`` is named ``spare_cNN``, its cells ``spare_cNN_MEMBER`` and its tie
+nets ``spare_cNN_hi`` and ``spare_cNN_lo``. Every input of the cluster sits on
+the tie-low net, including the clock, data, scan and enable pins of the flop and
+the clock gate, and every output is left open. A fix takes a cell's inputs off
+the tie net and its output onto the logic. A net can also be tied off in metal
+by moving its loads onto one of the tie nets.
+
+The clusters are spread over the logic rather than the die, since a fix is
+wired to the logic that it changes. In a tile every standard cell must lie
+within 15 um of a full cluster, and at the top every standard cell of the top's
+own logic (the strip, the center channel and the clock's way in along the north
+edge) within 30 um. The tile's logic fills its core, so its clusters sit on the
+smallest grid over that core whose cells all reach a center within 12.5 um.
+That is four columns by five rows, 20 clusters, 34.7 um2 or about 1% of the
+tile's standard-cell area. The top's logic is an inverted T, the strip and the
+center channel, with a bar along the north edge where the clock comes in, so
+its clusters are set by a sweep from the south-west. Each new cluster goes
+within 17.5 um of the first cell not yet covered, toward the uncovered logic
+around it, and covers 25 um. That takes about 22 clusters, some 3% of the top's
+1,240 um2 of standard cells. The share is above the tile's because the top's
+logic is thin and long, and the reach, not the share, decides what a fix costs
+in wire. The margins of 2.5 and 5 um leave room for a cluster to step around
+flops, tap cells and macros to a free row, and for cells that legalization
+and repair still move. Where a gap is too narrow for the cluster's 6.4 um row, as
+in the pin channels between the SRAMs, it is split over two abutting rows of
+3.3 um.
+
+In the tile the flow places the clusters right after global placement and the
+scan stitching, so the placer spreads the bit slices around them. At the top
+it places them once the clock tree stands and the design is legal, into free
+row spans, since the tree's buffers along the north edge are logic that a fix
+may need to reach. Spares are fixed in place (``FIRM``) and ``dont_touch``, so no
+spare joins a scan chain or the clock tree, and repair, resizing and the hold
+ECO leave them alone. The tile's flop and clock gate get their ``dont_touch``
+once the tree is built, since the tree builder stops on a ``dont_touch`` flop.
+The spares count in the tile's utilization. The floorplan checks of both
+levels check every cluster for its members, placement, ``dont_touch`` and ties,
+and measure the distance from every logic cell to the center of the nearest
+full cluster.
+
 Implementation limits
 ---------------------
 
@@ -678,3 +762,6 @@ Implementation limits
        routing
    * - channels between tiles
      - at most 12 um
+   * - spare cells
+     - every standard cell within 15 um of a full cluster in a tile, and
+       within 30 um at the top

@@ -44,7 +44,7 @@ if {$root eq ""} {
 set latencies {}
 foreach pin [get_pins -hierarchical */CLK] {
   set inst [get_cells -of_objects $pin]
-  if {![string match SDF* [get_property $inst ref_name]]} {
+  if {![string match SDF* [get_property $inst ref_name]] || [string match *spare_c* [get_full_name $inst]]} {
     continue
   }
   set arrival [get_property $pin arrival_max_rise]

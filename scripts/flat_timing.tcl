@@ -185,8 +185,12 @@ foreach key [array names ::clock_arrival::chosen] {
   note "port budgets count from [regsub {^[^,]*,} $key {}], the register nearest the mean clock arrival"
 }
 
+# Spare flops have their clock pins tied off until an ECO uses one.
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
+  if {[string match *spare_c*/CLK [get_full_name $pin]]} {
+    continue
+  }
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
     lappend unclocked [get_full_name $pin]
@@ -274,7 +278,7 @@ if {$mode eq "shift"} {
   set untimed {}
   foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
     set cell_type [get_property $cell ref_name]
-    if {![string match SDF* $cell_type] && ![string match ICG* $cell_type]} {
+    if {(![string match SDF* $cell_type] && ![string match ICG* $cell_type]) || [string match *spare_c* [get_full_name $cell]]} {
       continue
     }
     incr enables

@@ -133,7 +133,7 @@ proc add_matched_leaves {prefix pins} {
 # synthesis can only name the x1 cell.
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     $inst swapMaster $gate_master
     lappend gates $inst
   }

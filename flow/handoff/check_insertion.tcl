@@ -104,6 +104,8 @@ note [format "grade %s, %s: clk_core period %.1f ps; flat, with the tile netlist
 # Every flop and SRAM clock pin of both levels at its arrival. The falling edge counts from half the
 # period.
 set sinks [all_registers -edge_triggered -clock_pins]
+# Spare flops have their clock pins tied off until an ECO uses one.
+set sinks [lmap pin $sinks {expr {[string match *spare_c*/CLK [get_full_name $pin]] ? [continue] : $pin}}]
 set owners [lmap pin $sinks {expr {[lindex [split [get_full_name $pin] /] 0] in $tiles ? "tile" : "top"}}]
 set in_tiles [llength [lsearch -all -exact $owners tile]]
 if {!$in_tiles || $in_tiles == [llength $sinks]} {

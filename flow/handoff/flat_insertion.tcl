@@ -67,6 +67,8 @@ set_propagated_clock [get_clocks clk_core]
 # Sinks
 # Every flop and SRAM clock pin of both levels. The falling edge counts from half the period.
 set sinks [all_registers -edge_triggered -clock_pins]
+# Spare flops have their clock pins tied off until an ECO uses one.
+set sinks [lmap pin $sinks {expr {[string match *spare_c*/CLK [get_full_name $pin]] ? [continue] : $pin}}]
 set rows {}
 foreach edge {rise fall} {
   set origin [expr {$edge eq "rise" ? 0.0 : $period / 2.0}]

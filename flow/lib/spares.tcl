@@ -91,11 +91,13 @@ proc spare_grid {box radius} {
   return $centers
 }
 
-# Occupied spans of each row: fixed cells, macros with their halo, and placement blockages
+# Occupied spans of each row: fixed cells, macros and placement blockages, and on a legalized
+# design every placed cell
 proc spare_obstacles {block} {
+  set legal [expr {[info exists ::spare_legalized] && $::spare_legalized}]
   set boxes {}
   foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || ($legal && [$inst isPlaced])} {
       lappend boxes [$inst getBBox]
     }
   }
@@ -116,60 +118,135 @@ proc spare_obstacles {block} {
   return $spans
 }
 
-# The legal start nearest to (x, y) for a cluster of the given width, clear of obstacles and of
-# other clusters: returns row and x, or nothing
-proc spare_find_site {spans x y width taken} {
-  set best {}
-  foreach entry $spans {
-    lassign $entry row occupied
-    set row_box [$row getBBox]
-    set site_width [[$row getSite] getWidth]
-    set row_y [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
-    set distance_y [expr {abs($row_y - $y)}]
-    if {$best ne "" && $distance_y >= [lindex $best 0]} {
-      continue
+# Free spans of one row between its obstacles and the clusters already placed in it
+proc spare_row_gaps {row occupied taken} {
+  set row_box [$row getBBox]
+  set blocked [lsort -integer -index 0 [concat $occupied [dict get $taken [$row_box yMin]]]]
+  set gaps {}
+  set start [$row_box xMin]
+  foreach span $blocked {
+    lassign $span west east
+    if {$west > $start} {
+      lappend gaps [list $start $west]
     }
-    set blocked [concat $occupied [dict get $taken [$row_box yMin]]]
-    set blocked [lsort -integer -index 0 $blocked]
+    set start [expr {max($start, $east)}]
+  }
+  if {$start < [$row_box xMax]} {
+    lappend gaps [list $start [$row_box xMax]]
+  }
+  return $gaps
+}
 
-    # free gaps of the row, then the start in each gap nearest to x
-    set gaps {}
-    set start [$row_box xMin]
-    foreach span $blocked {
-      lassign $span west east
-      if {$west > $start} {
-        lappend gaps [list $start $west]
-      }
-      set start [expr {max($start, $east)}]
+# A cluster's layouts: its members in one row, or split over two abutting rows where a gap is narrow,
+# as in the pin channels between SRAMs. Each layout is a list of rows, each row a list of
+# kind, index and master.
+proc spare_layouts {} {
+  set members [spare_masters]
+  set lower {}
+  set upper {}
+  set width 0
+  foreach {kind index master} $members {
+    incr width [$master getWidth]
+  }
+  set filled 0
+  foreach {kind index master} $members {
+    if {$filled < $width / 2} {
+      lappend lower $kind $index $master
+      incr filled [$master getWidth]
+    } else {
+      lappend upper $kind $index $master
     }
-    if {$start < [$row_box xMax]} {
-      lappend gaps [list $start [$row_box xMax]]
-    }
-    foreach gap $gaps {
-      lassign $gap west east
-      set origin [$row_box xMin]
-      set low [expr {$origin + (($west - $origin + $site_width - 1) / $site_width) * $site_width}]
-      set high [expr {$origin + (($east - $width - $origin) / $site_width) * $site_width}]
-      if {$high < $low} {
+  }
+  return [list [list $members] [list $lower $upper]]
+}
+
+proc spare_row_width {members} {
+  set width 0
+  foreach {kind index master} $members {
+    incr width [$master getWidth]
+  }
+  return $width
+}
+
+# The legal place nearest to (x, y) for a cluster, clear of obstacles and of other clusters:
+# returns the layout, its rows, the start and the center, or nothing. A row of the floorplan can be
+# cut into several segments at one height, beside macros.
+proc spare_find_site {spans x y taken} {
+  set levels {}
+  foreach entry $spans {
+    dict lappend levels [[[lindex $entry 0] getBBox] yMin] $entry
+  }
+  set best {}
+  foreach layout [spare_layouts] {
+    set height [llength $layout]
+    set width [tcl::mathfunc::max {*}[lmap members $layout {spare_row_width $members}]]
+    dict for {bottom entries} $levels {
+      set row_height [[[lindex $entries 0 0] getBBox] dy]
+      set center_y [expr {$bottom + $height * $row_height / 2}]
+      if {$best ne "" && abs($center_y - $y) >= [lindex $best 0]} {
         continue
       }
-      set want [expr {$x - $width / 2}]
-      set want [expr {$origin + round(double($want - $origin) / $site_width) * $site_width}]
-      set start [expr {min(max($want, $low), $high)}]
-      set distance [expr {hypot($start + $width / 2 - $x, $row_y - $y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $row $start]
+
+      # Starts that fit every row of the layout, over all segments at each height
+      set ranges {{-1000000000 1000000000}}
+      set rows {}
+      for {set level 0} {$level < $height} {incr level} {
+        set level_y [expr {$bottom + $level * $row_height}]
+        if {![dict exists $levels $level_y]} {
+          set ranges {}
+          break
+        }
+        set fits {}
+        foreach entry [dict get $levels $level_y] {
+          lassign $entry row occupied
+          set site_width [[$row getSite] getWidth]
+          set origin [[$row getBBox] xMin]
+          foreach gap [spare_row_gaps $row $occupied $taken] {
+            lassign $gap west east
+            set low [expr {$origin + (($west - $origin + $site_width - 1) / $site_width) * $site_width}]
+            set high [expr {$origin + (($east - $width - $origin) / $site_width) * $site_width}]
+            foreach range $ranges {
+              set from [expr {max($low, [lindex $range 0])}]
+              set to [expr {min($high, [lindex $range 1])}]
+              if {$from <= $to} {
+                lappend fits [list $from $to [concat [lindex $range 2] [list $row]]]
+              }
+            }
+          }
+        }
+        set ranges $fits
+      }
+      foreach range $ranges {
+        lassign $range low high rows
+        set site_width [[[lindex $rows 0] getSite] getWidth]
+        set origin [[[lindex $rows 0] getBBox] xMin]
+        set want [expr {$origin + round(double($x - $width / 2 - $origin) / $site_width) * $site_width}]
+        set start [expr {int(min(max($want, $low), $high))}]
+        set center_x [expr {$start + $width / 2}]
+        set distance [expr {hypot($center_x - $x, $center_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $layout $rows $start $center_x $center_y]
+        }
       }
     }
   }
-  return [lrange $best 1 2]
+  return [lrange $best 1 end]
 }
 
-# Build every cluster at its center: cells abutted in one row, inputs on the cluster's own tie
-# cells, outputs open, placed FIRM
+# Mark a found site as taken, row by row
+proc spare_take {taken_name site} {
+  upvar $taken_name taken
+  lassign $site layout rows start
+  set width [tcl::mathfunc::max {*}[lmap members $layout {spare_row_width $members}]]
+  foreach row $rows {
+    dict lappend taken [[$row getBBox] yMin] [list $start [expr {$start + $width}]]
+  }
+}
+
+# Build every cluster at its center: cells abutted, inputs on the cluster's own tie cells,
+# outputs open, placed FIRM
 proc spare_place_clusters {block centers} {
   set units [[$block getTech] getDbUnitsPerMicron]
-  set width [spare_cluster_width]
   set spans [spare_obstacles $block]
   set taken {}
   foreach row [$block getRows] {
@@ -180,30 +257,31 @@ proc spare_place_clusters {block centers} {
   set placed {}
   foreach center $centers {
     lassign $center x y
-    set site [spare_find_site $spans [expr {round($x * $units)}] [expr {round($y * $units)}] $width $taken]
+    set site [spare_find_site $spans [expr {round($x * $units)}] [expr {round($y * $units)}] $taken]
     if {$site eq ""} {
       utl::error FLW 981 [format "No free row span for a spare cluster near (%.1f, %.1f) um." $x $y]
     }
-    lassign $site row start
-    set row_y [[$row getBBox] yMin]
-    dict lappend taken $row_y [list $start [expr {$start + $width}]]
+    spare_take taken $site
+    lassign $site layout rows start center_x center_y
 
     set prefix [format spare_c%02d $number]
     set high [odb::dbNet_create $block ${prefix}_hi]
     set low [odb::dbNet_create $block ${prefix}_lo]
-    set cursor $start
     set cells {}
-    foreach {kind index master} [spare_masters] {
-      set name ${prefix}_$kind$index
-      if {$kind eq "tiehi" || $kind eq "tielo"} {
-        set name ${prefix}_$kind
+    foreach members $layout row $rows {
+      set cursor $start
+      foreach {kind index master} $members {
+        set name ${prefix}_$kind$index
+        if {$kind eq "tiehi" || $kind eq "tielo"} {
+          set name ${prefix}_$kind
+        }
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $cursor [[$row getBBox] yMin]
+        $inst setPlacementStatus FIRM
+        set cursor [expr {$cursor + [$master getWidth]}]
+        lappend cells $kind $inst
       }
-      set inst [odb::dbInst_create $block $master $name]
-      $inst setOrient [$row getOrient]
-      $inst setLocation $cursor $row_y
-      $inst setPlacementStatus FIRM
-      set cursor [expr {$cursor + [$master getWidth]}]
-      lappend cells $kind $inst
     }
     foreach {kind inst} $cells {
       foreach pin [$inst getITerms] {
@@ -222,8 +300,8 @@ proc spare_place_clusters {block centers} {
     }
     $high setDoNotTouch 1
     $low setDoNotTouch 1
-    lappend placed [list $prefix [expr {double($start + $width / 2) / $units}] \
-                         [expr {double($row_y) / $units}] [$row getOrient]]
+    lappend placed [list $prefix [expr {double($center_x) / $units}] [expr {double($center_y) / $units}] \
+                         [llength $rows]]
     incr number
   }
   global_connect
@@ -310,13 +388,36 @@ proc spare_cover {block radius} {
     set y [expr {int(([$box yMin] + [$box yMax]) / (2.0 * $units * $bin))}]
     dict set bins [list $y $x] 1
   }
+
+  # Global placement leaves some cells where there is no row, over a macro or in a gap too narrow for
+  # one. Legalization moves them onto rows, so only bins with free rows count.
+  set free {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {int(([$box yMin] + [$box yMax]) / (2.0 * $units * $bin))}]
+    for {set x [expr {int([$box xMin] / ($units * $bin))}]} {$x <= int([$box xMax] / ($units * $bin))} {incr x} {
+      dict set free [list $y $x] 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set y [expr {int([$box yMin] / ($units * $bin)) + 1}]} {$y < int([$box yMax] / ($units * $bin))} {incr y} {
+      for {set x [expr {int([$box xMin] / ($units * $bin)) + 1}]} {$x < int([$box xMax] / ($units * $bin))} {incr x} {
+        dict unset free [list $y $x]
+      }
+    }
+  }
+  set bins [dict filter $bins script {key value} {dict exists $free $key}]
+
   set uncovered {}
   foreach key [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $bins]]] {
     lassign $key y x
     lappend uncovered [list [expr {($x + 0.5) * $bin}] [expr {($y + 0.5) * $bin}]]
   }
 
-  set width [spare_cluster_width]
   set spans [spare_obstacles $block]
   set taken {}
   foreach row [$block getRows] {
@@ -350,14 +451,12 @@ proc spare_cover {block radius} {
     # The first uncovered cell must end up covered, or the sweep would not move on.
     foreach want [list [list $target_x $target_y] [list $first_x $first_y]] {
       lassign $want want_x want_y
-      set site [spare_find_site $spans [expr {round($want_x * $units)}] [expr {round($want_y * $units)}] \
-                  $width $taken]
+      set site [spare_find_site $spans [expr {round($want_x * $units)}] [expr {round($want_y * $units)}] $taken]
       if {$site eq ""} {
         continue
       }
-      lassign $site row start
-      set center_x [expr {double($start + $width / 2) / $units}]
-      set center_y [expr {double([[$row getBBox] yMin] + [[$row getBBox] yMax]) / (2.0 * $units)}]
+      set center_x [expr {double([lindex $site 3]) / $units}]
+      set center_y [expr {double([lindex $site 4]) / $units}]
       if {hypot($center_x - $first_x, $center_y - $first_y) <= $radius} {
         break
       }
@@ -366,7 +465,7 @@ proc spare_cover {block radius} {
       utl::error FLW 982 [format "No free row span within %.1f um of the logic at (%.1f, %.1f) um." \
                             $radius $first_x $first_y]
     }
-    dict lappend taken [[$row getBBox] yMin] [list $start [expr {$start + $width}]]
+    spare_take taken $site
     lappend centers [list $center_x $center_y]
 
     set remaining {}

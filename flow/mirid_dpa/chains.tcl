@@ -61,10 +61,3 @@ foreach chain {8 9} flops [list [lrange $placed 0 [expr {$half - 1}]] [lrange $p
   utl::info FLW 965 "Stitched chain $chain of [llength $ordered] flops."
 }
 
-# Spare clusters over the top's own logic: the strip, the center channel and the clock's way in
-# along the north edge. Each cluster covers 25 um, inside the 30 um that the specification allows.
-source $::env(PROJECT_FLOW)/lib/spares.tcl
-set clusters [spare_place_clusters $block [spare_cover $block 25.0]]
-spare_dont_touch 0
-utl::info FLW 966 "Placed [llength $clusters] spare clusters over the top's logic."
-global_connect

@@ -12,9 +12,15 @@ unset_case_analysis [get_ports scan_en]
 # 10 ns shift period.
 set_false_path -from [get_ports scan_en]
 
-# Spare flops and clock gates are kept out of repair from here on, as the other spares are since placement
+# Spare clusters over the top's own logic: the strip, the center channel and the clock's way in
+# along the north edge. They are placed once the tree stands, since its buffers are logic that a
+# fix may need to reach, into the free row spans of the legalized design. Each cluster covers 25 um,
+# inside the 30 um that the specification allows.
 source $::env(PROJECT_FLOW)/lib/spares.tcl
+set ::spare_legalized 1
+set clusters [spare_place_clusters [ord::get_db_block] [spare_cover [ord::get_db_block] 25.0]]
 spare_dont_touch 1
+utl::info FLW 966 "Placed [llength $clusters] spare clusters over the top's logic."
 
 # Repair and legalize
 estimate_parasitics -placement

@@ -73,7 +73,7 @@ foreach pin [get_pins -hierarchical */clk*] {
 }
 foreach pin [get_pins -hierarchical */CLK] {
   set cell [get_cells -of_objects $pin]
-  if {![string match SDF* [get_property $cell ref_name]]} {
+  if {![string match SDF* [get_property $cell ref_name]] || [string match *spare_c* [get_full_name $cell]]} {
     continue
   }
   set value [latency $pin]

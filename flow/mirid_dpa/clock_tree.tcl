@@ -102,7 +102,7 @@ proc add_driver {name master loads} {
 # Every gate takes the x4 cell, since it drives leaves across its unit, and synthesis can only
 # name the x1 cell. The strip has no gate behind another gate.
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     $inst swapMaster $gate_master
   }
 }

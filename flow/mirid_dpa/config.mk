@@ -93,5 +93,5 @@ export PROJECT_FLOW = $(PROJECT)/flow
 
 # A stage restarts when one of its hooks changes
 STAGES = $(WORK_HOME)/results/asap7/mirid_dpa/base
-$(STAGES)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(PROJECT)/flow/lib/scan.tcl $(PROJECT)/flow/lib/spares.tcl
+$(STAGES)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(PROJECT)/flow/lib/scan.tcl
 $(STAGES)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT)/flow/lib/spares.tcl
