@@ -1,0 +1,17 @@
+# Activation skid buffer: its entries never load, proved in SymbiYosys
+
+ACT_SKID_HOME := build/act_skid_proof
+
+.PHONY: act-skid-proof act-skid-proof-planted
+
+act-skid-proof:
+	@tests/act_skid_proof/run_act_skid.sh act-skid-proof $(ACT_SKID_HOME) act_skid_proof.sby prove reach
+
+# The claim alone on a copy of the activation filler whose tready check leaves out the beat being
+# taken. It must print FAIL with the failed assertion and a counterexample trace, and exit non-zero.
+act-skid-proof-planted:
+	@mkdir -p $(ACT_SKID_HOME)/planted
+	@patch -s -o $(CURDIR)/$(ACT_SKID_HOME)/planted/dpa_act_ingress.sv rtl/top/dpa_act_ingress.sv \
+	  tests/act_skid_proof/early_tready.patch \
+	  || { echo "act-skid-proof-planted: FAIL the patch does not apply"; exit 1; }
+	@tests/act_skid_proof/run_act_skid.sh act-skid-proof-planted $(ACT_SKID_HOME) act_skid_proof.sby planted
