@@ -46,6 +46,7 @@ name=bench-lanes3;     step $name make --no-print-directory bench-lanes3
 name=reset-x;          step $name make --no-print-directory reset-x
 name=egress-equiv;     step $name make --no-print-directory egress-equiv
 name=act-skid-proof;   step $name make --no-print-directory act-skid-proof
+name=act-skid-equiv;   step $name make --no-print-directory act-skid-equiv
 name=tile-flow;        step $name make --no-print-directory ci-flow
 name=top-early;        step $name make --no-print-directory ci-top-early
 

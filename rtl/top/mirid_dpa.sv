@@ -4,7 +4,11 @@
 // staggered to match. Results come back through the result SRAM, which holds eight sets.
 module mirid_dpa
   import mirid_pkg::*;
-(
+#(
+  // The design has no activation skid entries, because that buffer never stores a beat. The
+  // physical flow builds the base layers with 2, as release 1.1 did, and a metal-only ECO takes them to 0.
+  parameter int ACT_SKID_ENTRIES = 0
+) (
   input  logic          clk_core,
   input  logic          rst_n,
 
@@ -120,7 +124,8 @@ module mirid_dpa
 
   // activation input
   dpa_skid_buffer #(
-    .WIDTH (ACT_WIDTH)
+    .WIDTH   (ACT_WIDTH),
+    .ENTRIES (ACT_SKID_ENTRIES)
   ) u_act_skid (
     .clk         (clk_core),
     .rst_n       (logic_rst_n),
@@ -158,7 +163,8 @@ module mirid_dpa
 
   // weight and configuration input
   dpa_skid_buffer #(
-    .WIDTH (2 * WGT_WIDTH + 1)
+    .WIDTH   (2 * WGT_WIDTH + 1),
+    .ENTRIES (2)
   ) u_wgt_skid (
     .clk         (clk_core),
     .rst_n       (logic_rst_n),

@@ -1,8 +1,9 @@
-# Activation skid buffer: its entries never load, proved in SymbiYosys
+# Activation skid buffer: its entries never load, and the top without them equals release 1.1's,
+# both proved in SymbiYosys
 
 ACT_SKID_HOME := build/act_skid_proof
 
-.PHONY: act-skid-proof act-skid-proof-planted
+.PHONY: act-skid-proof act-skid-proof-planted act-skid-equiv act-skid-equiv-planted
 
 act-skid-proof:
 	@tests/act_skid_proof/run_act_skid.sh act-skid-proof $(ACT_SKID_HOME) act_skid_proof.sby prove reach
@@ -15,3 +16,15 @@ act-skid-proof-planted:
 	  tests/act_skid_proof/early_tready.patch \
 	  || { echo "act-skid-proof-planted: FAIL the patch does not apply"; exit 1; }
 	@tests/act_skid_proof/run_act_skid.sh act-skid-proof-planted $(ACT_SKID_HOME) act_skid_proof.sby planted
+
+act-skid-equiv:
+	@tests/act_skid_proof/run_act_skid.sh act-skid-equiv $(ACT_SKID_HOME) act_skid_equiv.sby prove reach
+
+# The comparison alone on a copy of the skid buffer whose held count stays 0 without entries. It
+# must print FAIL with the failed assertion and a counterexample trace, and exit non-zero.
+act-skid-equiv-planted:
+	@mkdir -p $(ACT_SKID_HOME)/planted
+	@patch -s -o $(CURDIR)/$(ACT_SKID_HOME)/planted/dpa_skid_buffer.sv rtl/top/dpa_skid_buffer.sv \
+	  tests/act_skid_proof/held_zero.patch \
+	  || { echo "act-skid-equiv-planted: FAIL the patch does not apply"; exit 1; }
+	@tests/act_skid_proof/run_act_skid.sh act-skid-equiv-planted $(ACT_SKID_HOME) act_skid_equiv.sby planted
