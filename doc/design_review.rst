@@ -185,7 +185,7 @@ Review of the signed-off layout
 A later review read the layouts that first passed sign-off (tile-H and
 top-11) against the specification. Nothing was run for the review itself.
 Its three findings and their fixes follow, with one that a later bench
-study found and that stays open (DR-17).
+study found and that a proof closed for release 1.2 (DR-17).
 
 .. list-table::
    :header-rows: 1
@@ -260,14 +260,17 @@ study found and that stays open (DR-17).
        inversion of ``u_act_skid.second_data[100]`` survives every mutant
        draw.
      - minor
-     - None at release 1.0. The RTL is frozen, the skid buffer is the
-       specification's structure for a registered ``tready``, and the claim
-       is not proved. Removing it is a change for a later revision, with
-       the proof.
-     - the planted inversion passes all eleven runs, while the same one in
-       the weight skid buffer fails every run; a random bench of nine seeds
-       of one million cycles saw no entry load; the unbounded proof did not
-       finish (``runs/function.rst``)
+     - Entries removed, because the claim is now proved. With two entries,
+       as in release 1.1, ``count`` of ``u_act_skid`` stays 0 from reset for
+       any inputs, and the filler takes every beat from the pin register in
+       the next cycle. ``mirid_dpa`` now builds that buffer without entries
+       (``ACT_SKID_ENTRIES`` = 0), so the pin register feeds the filler. The
+       physical flow builds the base layers with two, and release 1.2
+       removes them by a metal-only ECO at the top.
+     - ``make act-skid-proof``, which proves the claim unbounded, ``make
+       act-skid-equiv``, which proves the top without entries equal to the
+       top with release 1.1's skid buffer at every port, and all eleven bench
+       runs (``tests/act_skid_proof/README.rst``)
 
 The 1.12 GHz grade
 ------------------

@@ -83,6 +83,8 @@ A transfer happens at a rising edge of ``clk_core`` at which both ``tvalid``
 and ``tready`` of that stream are 1. The design never drops ``tvalid`` or
 changes ``tdata`` or ``tlast`` of a result beat that it has offered and that
 has not been taken. Input ``tready`` signals come straight from registers.
+The activation input has no skid entries behind its pin register, and its
+``tready`` behaves exactly as with the two entries of release 1.1.
 ``m_axis_res_tready`` acts in the cycle in which it is seen. Result ``tvalid``
 comes from a register, and result ``tdata`` and ``tlast`` from registers
 through a 3:1 multiplexer whose select is a register.

@@ -170,8 +170,10 @@ Top
        third register, in parallel with the first stage, drives the tiles'
        ``rst_n``, and each tile registers it once more.
    * - ingress, both streams
-     - a register at the pins, then a two-entry skid buffer, so each input
-       ``tready`` comes from a flop
+     - a register at the pins, so each input ``tready`` comes from a flop.
+       The weight stream has a two-entry skid buffer behind it. The
+       activation stream has none, because its filler takes every beat
+       from the pin register in the next cycle (design review DR-17)
    * - configuration decoder
      - takes beats with ``tuser`` = 1, applies the configuration rule and
        sends (K, G) to the activation filler through a small queue

@@ -64,6 +64,24 @@ checks among them) run in all eleven cases. A planted false assertion in
 the egress made the bench fail. ``make egress-equiv`` proves the egress's
 ports equal to release 1.0's (``tests/egress_equiv/README.rst``).
 
+For release 1.2 the activation skid buffer lost its entries (DR-17). On that
+RTL, ``signoff run signoff/mirid_dpa.toml --only
+lock,design,bench,coverage,mutants`` passed the five checks in 5 minutes on
+three cores. Its mutant lines::
+
+  all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+  control  100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+  note: all: set aside by rule, without proof, and redrawn: 19. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+
+Coverage is 482 of 486
+lines and 211 of 213 branches. The misses are the same arming counters as
+before, and the count now includes both branches of the skid buffer's
+``ENTRIES``, since the activation buffer is built without entries and the
+weight buffer with them. The workload still takes 406 cycles a set, all
+eleven runs of ``make bench`` and ``make bench-lanes3`` pass, and ``make
+reset-x`` passes. The tile's RTL did not change, and its checks were not
+repeated.
+
 The tile's first draw caught only 23 of 30, because every case used bins 7
 and 8. The ``bins`` run was added for that, and the second draw passed. The
 mutants that survive are listed here as the bench's known gaps:
@@ -76,7 +94,8 @@ mutants that survive are listed here as the bench's known gaps:
      - why the bench misses it
    * - top
      - ``u_act_skid.second_data[100]`` inverted
-     - no input reaches it (see below); not proved equivalent
+     - no input reaches it (see below). Its logic was removed for release
+       1.2 after the proof, so no test caught it
    * - tile
      - reset value of ``wgt_out_last`` inverted
      - the tile above ignores ``last`` without ``valid``, so no result
@@ -109,7 +128,12 @@ kept) drove the top for nine seeds of one million cycles each, with K of 1 to
 8, G of 1 to 4, random valid and ready rates and about 50 short resets a
 seed. It counted about 6,100 passes a seed and not one entry load or stalled
 activation beat. An unbounded proof of the same over the ingress, skid
-buffers and sequencer was tried and did not finish.
+buffers and sequencer was tried at release 1.0 and did not finish. For
+release 1.2, ``make act-skid-proof`` proves it by k-induction over the whole
+top with the tiles and SRAMs cut, once invariants of the two fillers and the
+sequencer are added and proved with it (``tests/act_skid_proof/README.rst``).
+The entries and their clock gates were then removed from ``u_act_skid``
+(DR-17), which removes this mutant's logic with them.
 
 Coverage on the top, from the same run: 470 of 474 lines and 214 of 216
 branches. The lines missed are the ``else if`` arm of the reset counters that

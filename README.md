@@ -146,9 +146,11 @@ Open, and thin:
 - `make egress-equiv` is a zero-delay, two-state proof against release
   1.0's egress, kept as a fixture, and leaves the modules' own assertions to
   the bench, which runs them with `--assert`.
-- The activation skid buffer never stores a beat in any run or in a long
-  random bench, so its 256 entry flops and their clock gates do not serve
-  the function (DR-17). It is left in place, unproved.
+- The activation skid buffer never stores a beat. `make act-skid-proof`
+  proves it, and the RTL now builds that buffer without entries
+  (`ACT_SKID_ENTRIES` = 0, DR-17). The release 1.1 layouts still hold its 256
+  entry flops and their clock gates, which release 1.2 removes by a
+  metal-only ECO at the top.
 - A few percent of each lane's S3 cells lie just outside its column, and
   29% to 68% of the buffers that repair adds on S3 paths do.
 - Surviving mutants are listed with the bench's reasons in
@@ -235,6 +237,7 @@ Main targets:
 | `make cases` | the model's self-test, then `tests/cases` again |
 | `make reset-x` | the four-state reset simulation in Icarus |
 | `make egress-equiv` | the result egress proved equal to release 1.0's at its ports (SymbiYosys) |
+| `make act-skid-proof`, `make act-skid-equiv` | the activation skid entries proved never to load, and the top without them proved equal to release 1.1's (SymbiYosys) |
 | `make scan-shift` | a shift through every scan chain of the tile and top netlists |
 | `make flat-timing`, `make check-clock` | flat timing over both levels, and insertion delay and skew from the top pin |
 | `make dpa_tile-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-finish` | the tile by stage, each from the database the stage before it saved |
