@@ -268,9 +268,10 @@ study found and that a proof closed for release 1.2 (DR-17).
        physical flow builds the base layers with two, and release 1.2
        removes them by a metal-only ECO at the top.
      - ``make act-skid-proof``, which proves the claim unbounded, ``make
-       act-skid-equiv``, which proves the top without entries equal to the
-       top with release 1.1's skid buffer at every port, and all eleven bench
-       runs (``tests/act_skid_proof/README.rst``)
+       act-skid-equiv``, which proves the top without entries equal to
+       release 1.1's top at every port and the top with two entries equal to
+       it register by register, and all eleven bench runs
+       (``tests/act_skid_proof/README.rst``)
 
 The 1.12 GHz grade
 ------------------

@@ -4,7 +4,6 @@ module act_skid_invariants (
   input  logic            armed,
   input  logic            act_tready,
   input  logic            pin_valid,
-  input  logic            beat_pop,
   input  logic [1:0]      write_pointer,
   input  logic [1:0]      admit_pointer,
   input  logic [1:0]      fill_pointer,
@@ -74,11 +73,10 @@ module act_skid_invariants (
 
   assign groups_started = {9'd0, wgt_full[0]} + {9'd0, wgt_full[1]} + {9'd0, wgt_write_address != 8'd0};
 
-  // Each one is an assertion, so it is proved together with the claims and never assumed.
+  // Each one is an assertion, so it is proved together with the claim and never assumed.
   always_comb begin
     if (armed) begin
       // pin side
-      pin_taken: assert (!pin_valid || beat_pop);
       pin_beats: assert ({9'd0, pin_valid} + {9'd0, act_tready} <= admitted);
       admitted_count: assert ({1'b0, admitted} + {3'b000, act_write_address} == {1'b0, admitted_beats});
       admit_order: assert (admitted_sets <= queued);

@@ -1,9 +1,7 @@
-// The top with the registers that the activation skid proof reads brought out as ports
+// The top with two activation skid entries and the registers that the proof reads brought out as ports
 module act_skid_probe
   import mirid_pkg::*;
-#(
-  parameter int ACT_SKID_ENTRIES = 2
-) (
+(
   input  logic            clk_core,
   input  logic            rst_n,
   input  logic [127:0]    s_axis_act_tdata,
@@ -17,15 +15,9 @@ module act_skid_probe
   input  logic [9:0]      scan_in,
 
   // activation skid buffer
-  output logic            skid_rst_n,
-  output logic            skid_ready_rst_n,
-  output logic            skid_allow,
   output logic            act_tready,
   output logic            pin_valid,
   output logic [1:0]      skid_count,
-  output logic            head_valid,
-  output logic [127:0]    head_data,
-  output logic [1:0]      skid_held,
   output logic            beat_pop,
 
   // activation filler and its queue of set sizes
@@ -62,7 +54,7 @@ module act_skid_probe
   logic [9:0]    scan_out;
 
   mirid_dpa #(
-    .ACT_SKID_ENTRIES (ACT_SKID_ENTRIES)
+    .ACT_SKID_ENTRIES (2)
   ) u_dut (
     .clk_core          (clk_core),
     .rst_n             (rst_n),
@@ -84,15 +76,9 @@ module act_skid_probe
     .scan_out          (scan_out)
   );
 
-  assign skid_rst_n = u_dut.u_act_skid.rst_n;
-  assign skid_ready_rst_n = u_dut.u_act_skid.ready_rst_n;
-  assign skid_allow = u_dut.u_act_skid.allow;
   assign act_tready = s_axis_act_tready;
   assign pin_valid = u_dut.u_act_skid.pin_valid;
   assign skid_count = u_dut.u_act_skid.count;
-  assign head_valid = u_dut.u_act_skid.out_valid;
-  assign head_data = u_dut.u_act_skid.out_data;
-  assign skid_held = u_dut.u_act_skid.held;
   assign beat_pop = u_dut.u_act_ingress.beat_pop;
 
   assign write_pointer = u_dut.u_act_ingress.write_pointer;

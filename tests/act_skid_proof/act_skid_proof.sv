@@ -15,15 +15,9 @@ module act_skid_proof
   input  logic [9:0]   scan_in
 );
 
-  logic            skid_rst_n;
-  logic            skid_ready_rst_n;
-  logic            skid_allow;
   logic            act_tready;
   logic            pin_valid;
   logic [1:0]      skid_count;
-  logic            head_valid;
-  logic [127:0]    head_data;
-  logic [1:0]      skid_held;
   logic            beat_pop;
   logic [1:0]      write_pointer;
   logic [1:0]      admit_pointer;

@@ -237,7 +237,7 @@ Main targets:
 | `make cases` | the model's self-test, then `tests/cases` again |
 | `make reset-x` | the four-state reset simulation in Icarus |
 | `make egress-equiv` | the result egress proved equal to release 1.0's at its ports (SymbiYosys) |
-| `make act-skid-proof`, `make act-skid-equiv` | the activation skid entries proved never to load, and the top without them proved equal to release 1.1's (SymbiYosys) |
+| `make act-skid-proof`, `make act-skid-equiv` | the activation skid entries proved never to load (SymbiYosys), and the top without them proved equal to release 1.1's at its ports (Yosys) |
 | `make scan-shift` | a shift through every scan chain of the tile and top netlists |
 | `make flat-timing`, `make check-clock` | flat timing over both levels, and insertion delay and skew from the top pin |
 | `make dpa_tile-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-finish` | the tile by stage, each from the database the stage before it saved |
