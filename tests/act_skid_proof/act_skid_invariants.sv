@@ -4,6 +4,7 @@ module act_skid_invariants (
   input  logic            armed,
   input  logic            act_tready,
   input  logic            pin_valid,
+  input  logic            size_push,
   input  logic [1:0]      write_pointer,
   input  logic [1:0]      admit_pointer,
   input  logic [1:0]      fill_pointer,
@@ -84,6 +85,7 @@ module act_skid_invariants (
 
       // activation buffers
       live_limit: assert (live_sets <= 3'd2);
+      queue_space: assert (!size_push || queued != 2'd2);
       fill_free: assert (queued == 2'd0 || !act_full[act_fill_select]);
       if (act_fill_select == act_select) begin
         act_alike: assert (act_full[0] == act_full[1]);

@@ -21,6 +21,7 @@ module act_skid_probe
   output logic            beat_pop,
 
   // activation filler and its queue of set sizes
+  output logic            size_push,
   output logic [1:0]      write_pointer,
   output logic [1:0]      admit_pointer,
   output logic [1:0]      fill_pointer,
@@ -81,6 +82,7 @@ module act_skid_probe
   assign skid_count = u_dut.u_act_skid.count;
   assign beat_pop = u_dut.u_act_ingress.beat_pop;
 
+  assign size_push = u_dut.size_push;
   assign write_pointer = u_dut.u_act_ingress.write_pointer;
   assign admit_pointer = u_dut.u_act_ingress.admit_pointer;
   assign fill_pointer = u_dut.u_act_ingress.fill_pointer;

@@ -19,6 +19,7 @@ module act_skid_proof
   logic            pin_valid;
   logic [1:0]      skid_count;
   logic            beat_pop;
+  logic            size_push;
   logic [1:0]      write_pointer;
   logic [1:0]      admit_pointer;
   logic [1:0]      fill_pointer;
