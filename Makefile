@@ -95,9 +95,11 @@ ci-flow: dpa_tile-place
 	signoff run signoff/dpa_tile.toml -j $(THREADS) --early $(TILE_BASE)/3_place.odb --out build/dpa_tile/early
 
 include flow/grade.mk
+include flow/metal_eco.mk
 -include flow/mirid_dpa/top.mk
 -include tests/tests.mk
 -include tests/eco/eco.mk
+-include tests/metal_eco/metal_eco.mk
 -include tests/egress_equiv/egress_equiv.mk
 -include flow/handoff.mk
 

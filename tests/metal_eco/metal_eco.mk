@@ -1,0 +1,53 @@
+# Tile drill of the metal-only ECO stage, and two bad ECOs that sign-off must refuse
+#
+# The drill holds the tile reset for a third edge (tests/cases/metal_eco_drill) with spare cells of
+# the tile's signed-off database. It is judged at both grades and never released.
+DRILL_CASE = tests/cases/metal_eco_drill
+DRILL_RTL = $(sort $(wildcard $(DRILL_CASE)/*.sv))
+DRILL_VERILOG = $(abspath rtl/common/mirid_pkg.sv rtl/common/dpa_clock_gate.sv \
+                $(filter-out $(addprefix rtl/tile/,$(notdir $(DRILL_RTL))),$(sort $(wildcard rtl/tile/*.sv))) \
+                $(DRILL_RTL))
+DRILL_RESULTS = build/dpa_tile/results/asap7/dpa_tile/metal_eco_drill
+DRILL_CHECKS = frozen,equiv,timing,routing,drc,lvs
+
+.PHONY: metal-eco-drill-synth metal-eco-drill metal-eco-drill-signoff metal-eco-drill-resized \
+        metal-eco-drill-miswired
+
+# The changed RTL, synthesised as the base was, for equiv
+metal-eco-drill-synth:
+	$(TILE_FLOW) FLOW_VARIANT=metal_eco_drill VERILOG_FILES="$(DRILL_VERILOG)" do-yosys-canonicalize do-yosys
+
+metal-eco-drill: metal-eco-drill-synth
+	$(MAKE) --no-print-directory dpa_tile-metal-eco TILE_METAL_ECO=metal_eco_drill \
+	  TILE_METAL_ECO_CHANGE=$(DRILL_CASE)/change.tcl
+
+metal-eco-drill-signoff:
+	for grade in $(GRADES); do \
+	  signoff run $(DRILL_CASE)/dpa_tile_drill.toml -D grade=$$grade -j 4 --only $(DRILL_CHECKS) \
+	    --out build/dpa_tile/metal_eco_drill_$$grade > build/dpa_tile/metal_eco_drill_$$grade.log 2>&1; \
+	  tail -n 1 build/dpa_tile/metal_eco_drill_$$grade.log; \
+	done
+
+# Bad ECO 1: a cell swapped for another threshold flavour of the same size. The stage itself must
+# stop on such a change, so for frozen the swap is made on a copy of the drill's routed result.
+DRILL_RESIZED = build/dpa_tile/results/asap7/dpa_tile/metal_eco_drill_resized
+metal-eco-drill-resized:
+	! $(MAKE) --no-print-directory dpa_tile-metal-eco TILE_METAL_ECO=metal_eco_drill_resized \
+	  TILE_METAL_ECO_CHANGE=tests/metal_eco/resized.tcl
+	mkdir -p $(DRILL_RESIZED)
+	$(TILE_FLOW) FLOW_VARIANT=metal_eco_drill_resized NUM_CORES=$(METAL_ECO_THREADS) run \
+	  RUN_SCRIPT=$(CURDIR)/tests/metal_eco/swap_flavour.tcl RUN_LOG_NAME_STEM=swap_flavour \
+	  SWAP_FROM=$(CURDIR)/$(DRILL_RESULTS)/6_final SWAP_TO=$(CURDIR)/$(DRILL_RESIZED)/6_1_fill
+	cp $(DRILL_RESIZED)/6_1_fill.sdc $(DRILL_RESIZED)/6_final.sdc
+	$(TILE_FLOW) FLOW_VARIANT=metal_eco_drill_resized NUM_CORES=$(METAL_ECO_THREADS) do-6_report do-gds
+	cp $(DRILL_RESULTS)/1_2_yosys.v $(DRILL_RESIZED)/1_2_yosys.v
+	signoff run $(DRILL_CASE)/dpa_tile_drill.toml -D variant=metal_eco_drill_resized -j 4 --only frozen,equiv \
+	  --out build/dpa_tile/metal_eco_drill_resized
+
+# Bad ECO 2: tile_reset's D on the output of the wrong spare
+metal-eco-drill-miswired: metal-eco-drill-synth
+	$(MAKE) --no-print-directory dpa_tile-metal-eco TILE_METAL_ECO=metal_eco_drill_miswired \
+	  TILE_METAL_ECO_CHANGE=tests/metal_eco/miswired.tcl
+	cp $(DRILL_RESULTS)/1_2_yosys.v build/dpa_tile/results/asap7/dpa_tile/metal_eco_drill_miswired/1_2_yosys.v
+	signoff run $(DRILL_CASE)/dpa_tile_drill.toml -D variant=metal_eco_drill_miswired -j 4 --only frozen,equiv \
+	  --out build/dpa_tile/metal_eco_drill_miswired
