@@ -60,10 +60,11 @@ export POST_CTS_TCL = $(PROJECT)/flow/dpa_tile/clock.tcl
 export TILE_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 5
 
-# Setup repair after the tree and after global routing works to 50 ps rather than 0. The bit
-# slices spread each lane's forward-select fan-out over its whole column, and repair to 0 left that
-# path at +32 ps once routed, under the 60 ps that the hold ECO keeps.
-export SETUP_SLACK_MARGIN = 50
+# Setup repair after the tree and after global routing works to 65 ps rather than 0. The bit
+# slices spread each lane's select fan-out over its whole column, and the hold ECO keeps setup at
+# 60 ps or more. Repair to 50 left the recon unit's lane_select paths at +61.4 ps once routed, and
+# the spare clusters moved them to +52.3, so repair now aims 5 ps above that floor.
+export SETUP_SLACK_MARGIN = 65
 
 # Routing and finish
 # Every row is filled with the platform's filler and decap cells. Metal fill stays off, because the kit's
