@@ -55,7 +55,7 @@ proc check_spares {block reach_limit_um placed_only} {
       # An unused spare has every input on its cluster's tie nets and its output open.
       set used 0
       foreach pin [$inst getITerms] {
-        if {[[$pin getMTerm] getSigType] ne "SIGNAL"} {
+        if {[[$pin getMTerm] getSigType] in {POWER GROUND}} {
           continue
         }
         set net [$pin getNet]

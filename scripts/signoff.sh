@@ -68,6 +68,9 @@ done
 step top-layout make --no-print-directory mirid_dpa-finish &
 wait
 
+# DR-17 as a metal-only ECO on the top's base layers
+step top-eco make --no-print-directory mirid_dpa-eco
+
 # Top
 step top-signoff-1120 signoff_pass build/signoff_logs/top-signoff-1120.out \
   signoff/mirid_dpa.toml -D grade=1120 -j 8 --record --out build/mirid_dpa/signoff_1120 &

@@ -286,7 +286,7 @@ proc spare_place_clusters {block centers} {
     foreach {kind inst} $cells {
       foreach pin [$inst getITerms] {
         set mterm [$pin getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL"} {
+        if {[$mterm getSigType] in {POWER GROUND}} {
           continue
         }
         if {$kind eq "tiehi" && [$mterm getName] eq "H"} {
