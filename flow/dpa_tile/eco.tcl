@@ -44,6 +44,13 @@ foreach inst [$block getInsts] {
 # buffers such nets, and the changed nets are routed again below with the hold buffers.
 log_cmd repair_design -verbose
 
+# Setup on the extraction
+# Routing takes up to 6 ps from the lane_select paths to the operand registers, which setup repair
+# leaves at its 65 ps aim at global route. With the spare clusters that left 0.5 ps above the 60 ps
+# floor below, so setup is repaired again here to the same aim, on extracted parasitics.
+set setup_aim 65.0
+log_cmd repair_timing -setup -setup_margin $setup_aim -verbose
+
 # We want 5 ps of hold at the fast corner after extraction and repair to 6, because the nets that
 # the repair makes are timed on estimates until then. An aim of 7 ps reached 583 endpoints instead of
 # 253 and more than twice the area, within 0.4 points of the utilization limit.
