@@ -126,6 +126,7 @@ proc spare_row_gaps {row occupied taken} {
   set start [$row_box xMin]
   foreach span $blocked {
     lassign $span west east
+    set west [expr {min($west, [$row_box xMax])}]
     if {$west > $start} {
       lappend gaps [list $start $west]
     }
