@@ -4,6 +4,7 @@
 set ::eco_cells {}
 set ::eco_nets {}
 set ::eco_spares {}
+set ::eco_edits 0
 
 proc eco_touch_net {net} {
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -51,6 +52,7 @@ proc eco_connect {iterm net} {
     $object setDoNotTouch 1
   }
 
+  incr ::eco_edits
   dict set ::eco_cells [$inst getName] $inst
   eco_touch_net $old
   if {$net ne ""} {

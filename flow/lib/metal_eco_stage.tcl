@@ -85,7 +85,7 @@ foreach corner $::env(CORNERS) {
 }
 
 # Figures
-utl::info FLW 976 "[dict size $::eco_cells] cells touched, [dict size $::eco_spares] of them spares,\
+utl::info FLW 976 "$::eco_edits pins reconnected, [dict size $::eco_cells] cells touched, [dict size $::eco_spares] of them spares,\
   [dict size $::eco_nets] nets rerouted."
 utl::info FLW 977 "Spares used: [lsort [dict keys $::eco_spares]]"
 utl::info FLW 978 "Nets rerouted: [lsort [dict keys $::eco_nets]]"
