@@ -600,6 +600,82 @@ each way at SS and FF. Of the worst paths given in this note, only the top's
 hold at FF (+5.88 ps, into the write data of ``u_act_sram_a``) touches an
 SRAM.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+Both levels carry clusters of spare cells in their base layers, 20 in each
+tile and about 22 at the top (see Spare cells in the specification). A fix
+found after the base masks are cut is made from them as a metal-only ECO on
+the signed-off routed database: pins are moved onto other nets, spares are
+wired in, and a net is tied off by moving its loads onto the tie net of a
+cluster. No cell is added, removed, moved or resized, and the filler and decap
+cells stay where they are. The hand-off lists every spare of a level in
+``build/handoff/LEVEL/LEVEL_spares.tsv``, with its master, the lower-left
+corner in um, its orientation and, where an ECO has used it, the net on its
+output.
+
+An ECO is a flow variant of its own with a change script, which the stage
+``flow/lib/metal_eco_stage.tcl`` runs in one session. The script finds
+everything by query and edits through ``flow/lib/metal_eco.tcl``, which takes
+the nearest free spare of a kind to the cells it serves and ties each load to
+the nearest cluster's tie net. The stage then
+
+1. records every cell's master, place and orientation, opens the incremental
+   global route and runs the change script (``6_0_1_eco_edit.odb``),
+2. stops if any cell was added, removed, moved or resized (FLW-0972),
+3. destroys the wires of every touched net and routes those nets again in
+   the incremental global route (``6_0_2_eco_global_route.odb``),
+4. runs the detailed router (``6_0_3_eco_detailed_route.odb``) and stops on
+   any unrouted net or violation,
+5. extracts the layout, prints the worst setup and hold slack of each corner
+   and the figures (pins reconnected, cells touched, spares used, nets
+   rerouted),
+6. writes ``6_1_fill.odb``, after which the flow's report, extraction and GDS
+   give ``6_final.*`` as for the tile's hold ECO.
+
+If the detailed router stops on a pin without an access point (DRT-1231), the
+stage stops too. The wires of the nets it names must then be destroyed as
+well and the stage run again by hand.
+
+.. list-table:: Make targets
+   :header-rows: 1
+
+   * - target
+     - start
+     - result
+   * - ``dpa_tile-metal-eco TILE_METAL_ECO=NAME TILE_METAL_ECO_CHANGE=SCRIPT``
+     - the hold ECO's ``6_final.odb``
+     - ``build/dpa_tile/results/asap7/dpa_tile/NAME``
+   * - ``mirid_dpa-eco`` (DR-17), after ``mirid_dpa-eco-synth``
+     - the top's ``base/6_final.odb``
+     - ``build/mirid_dpa/results/asap7/mirid_dpa/eco``
+
+An ECO may change the routing layers, M1 to M6 in a tile and M1 to M7 at the
+top, and the vias between them (V1 up). It leaves the power grid as it is,
+and everything from V0 down: wells, fins, gates, active, the diffusion and
+gate contacts, the cells' own layouts (M1 included) and the place of every
+cell, fill too. The sign-off configuration of an ECO has a ``[frozen]`` table
+whose ``start`` is the database that the ECO began from and whose ``keep``
+holds at least ``base_layers``, ``pins``, ``pin_order`` and ``outline``. Its
+``files.synth`` is the netlist of the changed RTL, synthesised as the base
+was, and ``equiv`` proves the ECO's netlist against it. A frozen run reports
+the cells added, removed, resized and moved, all of which must be 0, and the
+nets rerouted.
+
+DR-17 is the first such ECO. Release 1.2 builds the top's base layers with
+the two-entry activation skid of release 1.1 (``VERILOG_TOP_PARAMS =
+ACT_SKID_ENTRIES 2``), while the RTL's default has no entries, and the ECO
+takes the entries out of use in metal (``flow/mirid_dpa/eco_dr17.tcl``). The
+loads of the skid's ``count`` register are tied to the value they read at a
+count of 0, which is 1 on the flops' inverted outputs, the register's D
+inputs and both entry clock gates' enables are tied low, and every load of
+the 256 entry registers is tied to the value that an empty entry gives. The
+entry flops stay in place and on their scan chains, with no other load. The
+top's sign-off configuration therefore holds every scan-in pin low together
+with ``scan_en`` (see ``signoff/mirid_dpa.toml``). The figures of the ECO
+(cells touched, nets rerouted, setup and hold at both grades) come from the
+release 1.2 build (see runs/).
+
 What was not checked
 --------------------
 
@@ -669,6 +745,9 @@ in a session of its own at its grade, with its corner alone. For ``LEVEL``
      - both
      - the gate-level netlist without the fill, decap and tap cells, and one
        with every cell and its supply pins
+   * - ``LEVEL_spares.tsv``
+     - both
+     - the spare cells (see Spare cells and metal-only ECOs)
    * - ``LEVEL_CORNER.spef``
      - both
      - the sign-off command's extraction. ASAP7 here has one set of
