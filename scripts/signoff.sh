@@ -65,7 +65,7 @@ for grade in 1120 1060; do
   step tile-signoff-$grade signoff_pass build/signoff_logs/tile-signoff-$grade.out \
     signoff/dpa_tile.toml -D grade=$grade -j 4 --record --out build/dpa_tile/signoff_$grade &
 done
-step top-layout make --no-print-directory mirid_dpa-finish &
+step top-layout make --no-print-directory mirid_dpa-eco &
 wait
 
 # Top
