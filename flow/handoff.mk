@@ -2,7 +2,7 @@
 
 HANDOFF = build/handoff
 HANDOFF_WORK = build/handoff_work
-HANDOFF_RELEASE := 1.1
+HANDOFF_RELEASE := 1.2
 HANDOFF_THREADS := 4
 HANDOFF_GRADES = $(GRADES)
 HANDOFF_CORNERS := ss tt ff

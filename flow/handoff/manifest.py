@@ -452,8 +452,9 @@ clk_core's period. The shift mode runs at 10 ns at every grade.''')}
 {views}
 
 {paragraphs(f'''Each level has its GDS, its LEF abstract, a netlist for timing and simulation (no fill, decap
-or tap cells, no supply pins), a physical netlist with every cell and its supply pins, SPEF at SS, TT
-and FF, and for each grade Liberty at SS, TT and FF and the SDC of both modes (func and shift) at
+or tap cells, no supply pins), a physical netlist with every cell and its supply pins, the list of its
+spare cells for metal-only ECOs (instance, master, place, orientation, and the net on the output of a
+spare in use), SPEF at SS, TT and FF, and for each grade Liberty at SS, TT and FF and the SDC of both modes (func and shift) at
 each corner. The tile's LEF is the view that the top's own sign-off read, and its GDS is the one
 merged into the top's. The tile's Liberty models are written by the tile's own view script at each
 grade. {tile_text} {grades_text} The SRAMs
