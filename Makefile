@@ -99,6 +99,7 @@ include flow/grade.mk
 -include tests/tests.mk
 -include tests/eco/eco.mk
 -include tests/egress_equiv/egress_equiv.mk
+-include tests/mutant_proofs/mutant_proofs.mk
 -include flow/handoff.mk
 
 # Both levels from the sources to GDS, the sign-off command on each with --record, and the

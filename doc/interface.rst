@@ -342,12 +342,31 @@ from the south, 0 to 3.
      - one FP32 result a cycle when valid
 
 A term is presented on ``wgt_in_*`` and ``act_in_data`` in the same cycle.
+While ``wgt_in_valid`` is 0, ``wgt_in_data``, ``wgt_in_last`` and
+``act_in_data`` may hold any value and change no result. ``wgt_out_data`` and
+``wgt_out_last`` still follow them one cycle later, so the tile above sees the
+same idle values. ``res_data`` holds the last result until the next one.
 The tile registers its ``rst_n`` once and stretches it to at least two
 cycles, so a single low edge clears every bin. If the tile's ``rst_n`` is
 first sampled low at edge e and first sampled high again at edge f, the tile
 acts on reset at edges e + 1 to f + 1, discards every term taken at edge
 f + 1 or earlier, keeps the first term taken at edge f + 2, and drops every
-result not yet presented.
+result not yet presented. Its outputs take these values at each of those
+edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - value while the tile acts on reset
+   * - ``wgt_out_valid``, ``wgt_out_last``, ``res_valid``
+     - 0
+   * - ``res_data``
+     - ``0x00000000``
+   * - ``wgt_out_data``
+     - ``wgt_in_data`` of the edge before, as in functional use
+   * - ``scan_out``
+     - 0 in the RTL
 ``wgt_in_last`` marks the last of K terms. The tile needs at least 150 idle
 cycles (``wgt_in_valid`` = 0) after the last term of one dot product before
 the first term of the next. If the last term enters the tile at edge T, lane

@@ -66,7 +66,7 @@ ports equal to release 1.0's (``tests/egress_equiv/README.rst``).
 
 The tile's first draw caught only 23 of 30, because every case used bins 7
 and 8. The ``bins`` run was added for that, and the second draw passed. The
-mutants that survive are listed here as the bench's known gaps:
+mutants that survive the bench are listed here, with what each has now:
 
 .. list-table::
    :header-rows: 1
@@ -74,26 +74,52 @@ mutants that survive are listed here as the bench's known gaps:
    * - level
      - mutant
      - why the bench misses it
+     - now
    * - top
      - ``u_act_skid.second_data[100]`` inverted
-     - no input reaches it (see below); not proved equivalent
+     - no input reaches it (see below)
+     - not proved equivalent
    * - tile
      - reset value of ``wgt_out_last`` inverted
-     - the tile above ignores ``last`` without ``valid``, so no result
-       changes; it is not proved equivalent
+     - the tile above ignores ``last`` without ``valid``
+     - caught by ``tile_reset_values`` (proof of the tile's reset values)
    * - tile
-     - upper bounds of ``scan_select`` and ``lane_select`` stuck
-     - only re-reads bins that are already clear
+     - reconstruction gate not opened in reset
+     - ``res_data`` keeps the last result through a reset between passes,
+       and the top reads it only with ``res_valid``
+     - caught by ``tile_reset_values``
+   * - tile
+     - upper bound of ``scan_select`` stuck
+     - shows only when the idle inputs point at bin 15 while it still
+       holds a value and the second add changes the rounded total, which no
+       case does (the top's idle bus holds the pass's last term)
+     - caught by ``idle_bus_tb`` (idle inputs at large exponents)
+   * - tile
+     - upper bound of ``lane_select`` stuck
+     - re-reads and clears bins 0 and 1, which are already 0
+     - proved to change no tile port with the 150-cycle idle gap, 7 to 10 s
+       a lane
    * - tile
      - ``window_position == 0`` bit stuck
-     - needs a total that cannot occur
+     - the stale window is shifted out before the result is taken
+     - proved to change no tile port, 5 s
    * - tile
-     - lane clock enable stuck on, reconstruction gate not opened in
-       reset
+     - lane clock enable stuck on
      - power only
+     - proved to change no tile port, 9 s
    * - tile
      - infinity branch of the flag copy
      - the flags are already set before ``flag_clear``
+     - proved to change no tile port with the idle gap, 4 s
+
+The reconstruction gate mutant was listed as power only until the proof of
+the reset values showed ``res_data`` holding lane 3's result through a reset.
+``doc/interface.rst`` now gives the tile's output values in reset and states
+that idle inputs change no result, which the design already met and the two
+tests check. ``make mutant-proofs`` runs the tests and proofs in about 70 s,
+and each proof fails on a planted change that reaches a port
+(``tests/mutant_proofs/README.rst``). ``signoff/dpa_tile.toml`` is unchanged,
+so the sign-off command's own draw still reports these seven as survivors.
 
 The activation skid buffer's two entries never load. The activation input
 raises ``tready`` only for beats of a set whose K is known, and a set's K is

@@ -45,6 +45,7 @@ name=top-function;     step $name signoff_run signoff/mirid_dpa.toml --only lock
 name=bench-lanes3;     step $name make --no-print-directory bench-lanes3
 name=reset-x;          step $name make --no-print-directory reset-x
 name=egress-equiv;     step $name make --no-print-directory egress-equiv
+name=mutant-proofs;    step $name make --no-print-directory mutant-proofs
 name=tile-flow;        step $name make --no-print-directory ci-flow
 name=top-early;        step $name make --no-print-directory ci-top-early
 

@@ -151,8 +151,11 @@ Open, and thin:
   the function (DR-17). It is left in place, unproved.
 - A few percent of each lane's S3 cells lie just outside its column, and
   29% to 68% of the buffers that repair adds on S3 paths do.
-- Surviving mutants are listed with the bench's reasons in
-  `runs/function.rst`. The top's four uncovered lines are the assertion
+- The tile mutants that the bench misses are listed in
+  `runs/function.rst`. Three are caught by tests outside the bench and four
+  are proved to change no tile port (`make mutant-proofs`,
+  `tests/mutant_proofs/README.rst`). The sign-off command's draw still
+  counts them as survivors. The top's four uncovered lines are the assertion
   arming counters that no simulation from reset can reach.
 
 ## Hand-off views
@@ -206,10 +209,10 @@ The test command is `make ci` (called by `.ci/run`). It runs the model's
 self-test, checks that `tests/cases` is what the model writes, runs the
 sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants`
 checks at both levels, the `LANES` = 3 bench, the four-state reset check,
-the egress equivalence proof, the tile through global placement with the
-project's floorplan and constraint checks, and the sign-off command's early
-run at both levels, all at the 1.12 GHz grade. It ends with a line such as
-`9 passed, 0 failed`.
+the egress equivalence proof, the tile mutant tests and proofs, the tile
+through global placement with the project's floorplan and constraint checks,
+and the sign-off command's early run at both levels, all at the 1.12 GHz
+grade. It ends with a line such as `10 passed, 0 failed`.
 
 `make signoff` builds both levels once from the sources to GDS at
 `GRADE=1120`, runs the sign-off command in full on each at both grades with
