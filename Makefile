@@ -102,6 +102,7 @@ include flow/metal_eco.mk
 -include tests/metal_eco/metal_eco.mk
 -include tests/egress_equiv/egress_equiv.mk
 -include tests/act_skid_proof/act_skid.mk
+-include tests/mutant_proofs/mutant_proofs.mk
 -include flow/handoff.mk
 
 # Both levels from the sources to GDS, the sign-off command on each with --record, and the
