@@ -185,11 +185,10 @@ foreach key [array names ::clock_arrival::chosen] {
   note "port budgets count from [regsub {^[^,]*,} $key {}], the register nearest the mean clock arrival"
 }
 
-# Spare flops have their clock pins tied off until an ECO uses one, and the DR-17 ECO ties off the
-# clock gates of the activation skid's entry registers, which only shift mode clocks.
+# Spare flops have their clock pins tied off until an ECO uses one.
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
-  if {[regexp {spare_c|^u_act_skid/(first|second)_data} [get_full_name $pin]]} {
+  if {[string match *spare_c*/CLK [get_full_name $pin]]} {
     continue
   }
   set arrival [get_property $pin arrival_max_rise]

@@ -104,11 +104,8 @@ note [format "grade %s, %s: clk_core period %.1f ps; flat, with the tile netlist
 # Every flop and SRAM clock pin of both levels at its arrival. The falling edge counts from half the
 # period.
 set sinks [all_registers -edge_triggered -clock_pins]
-# Spare flops have their clock pins tied off until an ECO uses one, and the DR-17 ECO ties off the
-# clock gates of the activation skid's entry registers, which only shift mode clocks.
-set sinks [lmap pin $sinks {
-  expr {[regexp {spare_c|^u_act_skid/(first|second)_data} [get_full_name $pin]] ? [continue] : $pin}
-}]
+# Spare flops have their clock pins tied off until an ECO uses one.
+set sinks [lmap pin $sinks {expr {[string match *spare_c*/CLK [get_full_name $pin]] ? [continue] : $pin}}]
 set owners [lmap pin $sinks {expr {[lindex [split [get_full_name $pin] /] 0] in $tiles ? "tile" : "top"}}]
 set in_tiles [llength [lsearch -all -exact $owners tile]]
 if {!$in_tiles || $in_tiles == [llength $sinks]} {

@@ -67,11 +67,8 @@ set_propagated_clock [get_clocks clk_core]
 # Sinks
 # Every flop and SRAM clock pin of both levels. The falling edge counts from half the period.
 set sinks [all_registers -edge_triggered -clock_pins]
-# Spare flops have their clock pins tied off until an ECO uses one, and the DR-17 ECO ties off the
-# clock gates of the activation skid's entry registers, which only shift mode clocks.
-set sinks [lmap pin $sinks {
-  expr {[regexp {spare_c|^u_act_skid/(first|second)_data} [get_full_name $pin]] ? [continue] : $pin}
-}]
+# Spare flops have their clock pins tied off until an ECO uses one.
+set sinks [lmap pin $sinks {expr {[string match *spare_c*/CLK [get_full_name $pin]] ? [continue] : $pin}}]
 set rows {}
 foreach edge {rise fall} {
   set origin [expr {$edge eq "rise" ? 0.0 : $period / 2.0}]

@@ -71,17 +71,12 @@ foreach pin [get_pins -hierarchical */clk*] {
   }
   lappend $kind [list $value [get_full_name $pin]]
 }
-# The DR-17 ECO ties the clock gates of the activation skid's entry registers off, so in the
-# functional mode no clock reaches them. They are clocked in shift alone.
 foreach pin [get_pins -hierarchical */CLK] {
   set cell [get_cells -of_objects $pin]
   if {![string match SDF* [get_property $cell ref_name]] || [string match *spare_c* [get_full_name $cell]]} {
     continue
   }
   set value [latency $pin]
-  if {$value eq "" && [regexp {^u_act_skid/(first|second)_data} [get_full_name $cell]]} {
-    continue
-  }
   if {$value eq ""} {
     lappend failures "no clock arrives at [get_full_name $pin]"
     continue
