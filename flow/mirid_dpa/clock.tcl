@@ -7,10 +7,11 @@ source $::env(TOP_SDC)
 # func.sdc holds scan_en at 0 again, so free it for the hold repair of the shift paths.
 unset_case_analysis [get_ports scan_en]
 
-# scan_en switches only between shift and capture, never within the 943 ps cycle that this repair
-# works to, so its own paths are left out here. The shift mode times them, setup and hold, at the
-# 10 ns shift period.
-set_false_path -from [get_ports scan_en]
+# scan_en switches only between shift and capture, never within the cycle that this repair works
+# to, so the setup of its paths is left out here. Hold does not depend on the period, so repair keeps
+# the SE pins above the hold margin too, as in the tile: with the spare clusters the strip's clock
+# came up to 28 ps later, and scan_en missed hold at SE pins of the result egress by 27 ps in shift.
+set_false_path -setup -from [get_ports scan_en]
 
 # Spare clusters over the top's own logic: the strip, the center channel and the clock's way in
 # along the north edge. They are placed once the tree stands, since its buffers are logic that a

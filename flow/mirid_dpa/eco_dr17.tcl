@@ -33,26 +33,37 @@ proc gated_registers {gate} {
   return $registers
 }
 
-# Every load of a register's output tied to the value that it reads from the register at rest.
-# The walk goes through the repeaters that the resizer put on the output, and leaves each scan-in
-# pin and the repeaters on its way in place, so the chains stay whole.
-proc tie_fanout {net value} {
+# Constant nets driven by spare cells
+# A tie cell is too weak for the hundreds of loads that this ECO ties off: one tie net with 219
+# loads broke the 320 ps slew limit. So each constant is driven by a spare inverter (1) or buffer
+# (0) whose input sits on its cluster's tie-low net, nearest the loads first, at most 24 loads a net.
+set ::constant_nets {0 {} 1 {}}
+proc constant_net {value near} {
+  foreach entry [dict get $::constant_nets $value] {
+    lassign $entry net count
+    if {$count < 24} {
+      dict set ::constant_nets $value [lreplace [dict get $::constant_nets $value] 0 0 [list $net [incr count]]]
+      return $net
+    }
+  }
+  set driver [eco_take_spare [expr {$value ? "inv" : "buf"}] [list $near]]
+  regexp {^(spare_c[0-9]+)_} [$driver getName] -> cluster
+  set net [eco_new_net ${cluster}_eco_[expr {$value ? "one" : "zero"}]]
+  eco_connect [eco_output $driver] $net
+  dict set ::constant_nets $value [linsert [dict get $::constant_nets $value] 0 [list $net 1]]
+  return $net
+}
+
+# Every load of a register's output moved onto a constant net, except the scan-in pins of the
+# chain, which stays whole
+proc tie_loads {net value} {
   set tied 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
       continue
     }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set next [[eco_output $inst] getNet]
-    if {[regexp {^(BUF|HB)} $master] && $next ne "NULL"} {
-      incr tied [tie_fanout $next $value]
-    } elseif {[regexp {^INV} $master] && $next ne "NULL"} {
-      incr tied [tie_fanout $next [expr {!$value}]]
-    } else {
-      eco_tie $iterm $value
-      incr tied
-    }
+    eco_connect $iterm [constant_net $value [$iterm getInst]]
+    incr tied
   }
   return $tied
 }
@@ -64,7 +75,7 @@ if {[llength $counts] != 2} {
   utl::error FLW 991 "[llength $counts] count flops found in $skid, not two."
 }
 foreach flop $counts {
-  set tied [tie_fanout [[$flop findITerm QN] getNet] 1]
+  set tied [tie_loads [[$flop findITerm QN] getNet] 1]
   utl::info FLW 992 "[$flop getName]: $tied loads tied off."
   eco_tie [$flop findITerm D] 0
 }
@@ -73,6 +84,15 @@ foreach flop $counts {
 # The entries stay in place with no loads. Sign-off proves the ECO against the RTL without
 # entries, where a register that still fed the head mux would stay undecided even under a
 # constant select. Each load takes the value of an entry that holds zero.
+# With the count at zero the first gate's enable is a beat left in the pin register, which the skid
+# proof shows never happens, and the second gate's logic is constant. The second gate therefore
+# takes the first gate's enable: the entries never load, but the clock still reaches them in timing,
+# so the chain hops out of them stay constrained.
+set first_gate [lindex [skid_insts $skid/*first_gate* ICG*] 0]
+if {$first_gate eq ""} {
+  utl::error FLW 995 "No first entry clock gate in $skid."
+}
+set first_enable [[$first_gate findITerm ENA] getNet]
 set entries 0
 set entry_registers 0
 set entry_loads 0
@@ -88,12 +108,14 @@ foreach gate [skid_insts $skid/* ICG*] {
   if {[llength [lsearch -all -not -regexp $names "^$skid/(first|second)_data"]] > 0} {
     utl::error FLW 993 "[$gate getName] also clocks registers outside the entries."
   }
-  utl::info FLW 994 "[$gate getName] gates [llength $names] entry registers; its enable is tied low."
-  eco_tie [$gate findITerm ENA] 0
+  if {$gate ne $first_gate} {
+    eco_connect [$gate findITerm ENA] $first_enable
+  }
+  utl::info FLW 994 "[$gate getName] gates [llength $names] entry registers, enabled by [$first_enable getName]."
   incr entries
 
   foreach register $registers {
-    incr entry_loads [tie_fanout [[$register findITerm QN] getNet] 1]
+    incr entry_loads [tie_loads [[$register findITerm QN] getNet] 1]
   }
   incr entry_registers [llength $registers]
 }
