@@ -48,8 +48,17 @@ foreach query $unmatched {
 # Unconstrained endpoints
 # In shift mode OpenSTA stops the clock at every ICG whose SE is held at 1, so the gated registers
 # look unclocked here although sign-off times them; that mode is held to the other checks.
+# Spare flops have their clock pins tied off until an ECO uses one, so the search for registers
+# without a clock leaves them out.
 if {$::env(CHECK_MODE) eq "func"} {
-  set clean [check_setup -verbose]
+  set clean [check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -multiple_clock \
+               -loops -generated_clocks]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match spare_* [get_full_name $pin]] && ![llength [get_property $pin clocks]]} {
+      puts "unclocked register pin [get_full_name $pin]"
+      set clean 0
+    }
+  }
 } else {
   set clean [check_setup -verbose -no_input_delay -multiple_clock -loops -generated_clocks]
 }
