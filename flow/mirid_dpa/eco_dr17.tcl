@@ -36,22 +36,58 @@ proc gated_registers {gate} {
 # Constant nets driven by spare cells
 # A tie cell is too weak for the hundreds of loads that this ECO ties off: one tie net with 219
 # loads broke the 320 ps slew limit. So each constant is driven by a spare inverter (1) or buffer
-# (0) whose input sits on its cluster's tie-low net, nearest the loads first, at most 24 loads a net.
-set ::constant_nets {0 {} 1 {}}
-proc constant_net {value near} {
-  foreach entry [dict get $::constant_nets $value] {
-    lassign $entry net count
-    if {$count < 24} {
-      dict set ::constant_nets $value [lreplace [dict get $::constant_nets $value] 0 0 [list $net [incr count]]]
-      return $net
+# (0) whose input sits on its cluster's tie-low net, at most 40 loads a net. A load that may take
+# either value goes to the nearest net with room.
+set ::constant_nets {}
+proc eco_nearest_free_spare {kind point} {
+  set best ""
+  foreach inst [eco_spare_list "${kind}_?\[0-9\]+"] {
+    if {[eco_spare_free $inst] && ($best eq "" || [eco_distance $inst $point] < [eco_distance $best $point])} {
+      set best $inst
     }
   }
-  set driver [eco_take_spare [expr {$value ? "inv" : "buf"}] [list $near]]
-  regexp {^(spare_c[0-9]+)_} [$driver getName] -> cluster
-  set net [eco_new_net ${cluster}_eco_[expr {$value ? "one" : "zero"}]]
-  eco_connect [eco_output $driver] $net
-  dict set ::constant_nets $value [linsert [dict get $::constant_nets $value] 0 [list $net 1]]
-  return $net
+  return $best
+}
+
+proc constant_net {value near} {
+  set point [eco_center [list $near]]
+  set best ""
+  foreach {net entry} $::constant_nets {
+    lassign $entry net_value count driver
+    if {$count >= 40 || ($value ne "any" && $net_value != $value)} {
+      continue
+    }
+    set distance [eco_distance $driver $point]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+
+  # A new driver when the nearest free spare lies closer than every net with room
+  set kinds [expr {$value eq "any" ? {inv buf} : ($value ? "inv" : "buf")}]
+  set spare ""
+  foreach kind $kinds {
+    set candidate [eco_nearest_free_spare $kind $point]
+    if {$candidate ne "" && ($spare eq "" || [eco_distance $candidate $point] < [eco_distance $spare $point])} {
+      set spare $candidate
+    }
+  }
+  if {$spare ne "" && ($best eq "" || [eco_distance $spare $point] < $best_distance)} {
+    set driver [eco_take_spare [expr {[string match *_inv* [$spare getName]] ? "inv" : "buf"}] [list $near]]
+    regexp {^(spare_c[0-9]+)_(inv|buf)} [$driver getName] -> cluster kind
+    set net_value [expr {$kind eq "inv"}]
+    set net [eco_new_net ${cluster}_eco_[expr {$net_value ? "one" : "zero"}]]
+    eco_connect [eco_output $driver] $net
+    dict set ::constant_nets [$net getName] [list $net_value 0 $driver]
+    set best [$net getName]
+  }
+  if {$best eq ""} {
+    utl::error FLW 998 "No spare left to drive a constant near [$near getName]."
+  }
+  set entry [dict get $::constant_nets $best]
+  dict set ::constant_nets $best [lreplace $entry 1 1 [expr {[lindex $entry 1] + 1}]]
+  return [[ord::get_db_block] findNet $best]
 }
 
 # Every load of a register's output moved onto a constant net, except the scan-in pins of the
@@ -115,7 +151,7 @@ foreach gate [skid_insts $skid/* ICG*] {
   incr entries
 
   foreach register $registers {
-    incr entry_loads [tie_loads [[$register findITerm QN] getNet] 1]
+    incr entry_loads [tie_loads [[$register findITerm QN] getNet] any]
   }
   incr entry_registers [llength $registers]
 }
