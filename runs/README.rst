@@ -363,3 +363,6 @@ Records:
 - ``handoff_grades.rst``: the hand-off views at both speed grades on the
   1.0 layout, their planted defects, and the top's clock insertion, now
   timed flat
+- ``metal_eco_drill.rst``: the metal-only ECO stage on the spare-cell
+  tile (a drill, not a run of the table), with a wrong-size and a
+  wrongly wired ECO that sign-off refuses

@@ -34,6 +34,8 @@ gds = "$top_eco/6_final.gds"
 [frozen]
 start = "$top_results/6_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_act_skid.entries.u_first_gate.u_icg", "u_act_skid.entries.u_second_gate.u_icg"]
+reason = "DR-17 ties the enables of the activation skid's two entry clock gates low, and their clock pins, places and sinks stay as they were"
 
 # The tile is a hardened macro at this level.
 [[macro]]
