@@ -141,27 +141,34 @@ proc eco_take_spare {kind near} {
   return $best
 }
 
-# The tie net of the cluster nearest to the pin
+# The tie net of the nearest cluster with room. A tie cell drives its net through a weak output: on
+# the top, 219 loads on one tie net reached 0.37 ns of slew at FF, over the 0.32 ns limit, so a tie
+# net takes at most 48 pins and the next cluster takes the rest.
+set ::eco_tie_limit 48
+
 proc eco_tie_net {iterm value} {
   set suffix [expr {$value ? "hi" : "lo"}]
   set point [eco_center [list [$iterm getInst]]]
   set best ""
   foreach tie [eco_spare_list "tie$suffix"] {
+    regexp {^spare_c([0-9]+)_} [$tie getName] -> cluster
+    set net [[ord::get_db_block] findNet spare_c${cluster}_$suffix]
+    if {$net eq "NULL"} {
+      utl::error FLW 987 "Tie cell [$tie getName] has no net spare_c${cluster}_$suffix."
+    }
+    if {[llength [$net getITerms]] >= $::eco_tie_limit} {
+      continue
+    }
     set distance [eco_distance $tie $point]
     if {$best eq "" || $distance < $best_distance} {
-      set best $tie
+      set best $net
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    utl::error FLW 986 "No spare tie cell tie$suffix in the block."
+    utl::error FLW 986 "No spare tie net spare_cNN_$suffix has room for another load."
   }
-  regexp {^spare_c([0-9]+)_} [$best getName] -> cluster
-  set net [[ord::get_db_block] findNet spare_c${cluster}_$suffix]
-  if {$net eq "NULL"} {
-    utl::error FLW 987 "Tie cell [$best getName] has no net spare_c${cluster}_$suffix."
-  }
-  return $net
+  return $best
 }
 
 proc eco_tie {iterm value} {
