@@ -665,16 +665,27 @@ nets rerouted.
 DR-17 is the first such ECO. Release 1.2 builds the top's base layers with
 the two-entry activation skid of release 1.1 (``VERILOG_TOP_PARAMS =
 ACT_SKID_ENTRIES 2``), while the RTL's default has no entries, and the ECO
-takes the entries out of use in metal (``flow/mirid_dpa/eco_dr17.tcl``). The
-loads of the skid's ``count`` register are tied to the value they read at a
-count of 0, which is 1 on the flops' inverted outputs, the register's D
-inputs and both entry clock gates' enables are tied low, and every load of
-the 256 entry registers is tied to the value that an empty entry gives. The
-entry flops stay in place and on their scan chains, with no other load. The
-top's sign-off configuration therefore holds every scan-in pin low together
-with ``scan_en`` (see ``signoff/mirid_dpa.toml``). The figures of the ECO
-(cells touched, nets rerouted, setup and hold at both grades) come from the
-release 1.2 build (see runs/).
+takes the entries out of use in metal (``flow/mirid_dpa/eco_dr17.tcl``):
+
+- the loads of the skid's ``count`` register read the value of a count of 0
+  (1 on the flops' inverted outputs), and the register's D inputs are tied
+  low,
+- every load of the 256 entry registers is moved onto a constant net, so
+  the entries stay in place and on their scan chains with no other load,
+- the second entry clock gate takes the first gate's enable. With the count
+  at 0 that enable is a beat left in the pin register, which the skid proof
+  shows never happens, so the entries never load, while the clock still
+  reaches them in timing and the chain hops out of them stay constrained.
+
+A tie cell is too weak for the few hundred loads involved (one tie net with
+219 loads broke the 320 ps slew limit in development), so the constants come
+from spare inverters and buffers whose inputs sit on their cluster's
+tie-low net, at most 40 loads a net. The top's sign-off configuration holds
+every scan-in pin low together with ``scan_en``, because ``equiv`` would
+otherwise follow the chain from each entry into the next register, and it
+excepts the second entry gate from ``clock_tree``, whose enable the ECO moves
+(see ``signoff/mirid_dpa.toml``). The ECO's figures are in
+``runs/release_1_2.rst``.
 
 What was not checked
 --------------------
