@@ -682,9 +682,9 @@ A tie cell is too weak for the few hundred loads involved (one tie net with
 from spare inverters and buffers whose inputs sit on their cluster's
 tie-low net, at most 40 loads a net. The top's sign-off configuration holds
 every scan-in pin low together with ``scan_en``, because ``equiv`` would
-otherwise follow the chain from each entry into the next register, and it
-excepts the second entry gate from ``clock_tree``, whose enable the ECO moves
-(see ``signoff/mirid_dpa.toml``). The ECO's figures are in
+otherwise follow the chain from each entry into the next register (see
+``signoff/mirid_dpa.toml``). Its ``[frozen]`` table keeps the clock tree too,
+with no exception. The ECO's figures are in
 ``runs/release_1_2.rst``.
 
 What was not checked

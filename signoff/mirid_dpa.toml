@@ -34,8 +34,6 @@ gds = "$top_eco/6_final.gds"
 [frozen]
 start = "$top_results/6_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_act_skid.entries.u_second_gate.u_icg"]
-reason = "DR-17 moves the second entry clock gate's enable onto the first entry gate's enable, which the skid proof shows never rises; the gate's cell, place and clock input stay those of the base layers"
 
 # The tile is a hardened macro at this level.
 [[macro]]
