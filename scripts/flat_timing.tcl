@@ -119,7 +119,8 @@ foreach tile $linked {
   read_spef -path $tile $tile_spef
 }
 
-# Only an input port that drives nothing may stay without parasitics.
+# Only an input port that drives nothing and a pin left open, such as a spare cell's output, may stay
+# without parasitics.
 with_output_to_variable annotation {
   report_parasitic_annotation -report_unannotated
 }
@@ -132,6 +133,10 @@ foreach line [split $annotation \n] {
   }
   set name [string trim $line]
   if {$name eq "" || $section eq ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$section eq "whole" && [llength $pin] && ![llength [get_nets -quiet -of_objects $pin]]} {
     continue
   }
   if {$section eq "whole" && [llength [get_ports -quiet $name]]} {

@@ -90,15 +90,42 @@ proc constant_net {value near} {
   return [[ord::get_db_block] findNet $best]
 }
 
-# Every load of a register's output moved onto a constant net, except the scan-in pins of the
-# chain, which stays whole
+# Every load of a register's output moved onto a constant net. The scan chain stays whole: a
+# scan-in pin keeps its net, and a repeater on the way to one stays, with its other loads tied
+# behind it. A repeater that feeds no scan-in is tied off as a load itself.
+proc feeds_scan_in {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return 1
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [feeds_scan_in [[eco_output $inst] getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc tie_loads {net value} {
   set tied 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
       continue
     }
-    eco_connect $iterm [constant_net $value [$iterm getInst]]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master] && [feeds_scan_in [[eco_output $inst] getNet]]} {
+      set behind $value
+      if {[string match INV* $master] && $value ne "any"} {
+        set behind [expr {!$value}]
+      }
+      incr tied [tie_loads [[eco_output $inst] getNet] $behind]
+      continue
+    }
+    eco_connect $iterm [constant_net $value $inst]
     incr tied
   }
   return $tied
