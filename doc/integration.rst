@@ -618,7 +618,9 @@ An ECO is a flow variant of its own with a change script, which the stage
 ``flow/lib/metal_eco_stage.tcl`` runs in one session. The script finds
 everything by query and edits through ``flow/lib/metal_eco.tcl``, which takes
 the nearest free spare of a kind to the cells it serves and ties each load to
-the nearest cluster's tie net. The stage then
+the nearest cluster's tie net. A tie net takes at most 48 pins, because a tie
+cell's weak output gave 0.37 ns of slew at FF with 219, so a large tie-off
+spreads over several clusters. The stage then
 
 1. records every cell's master, place and orientation, opens the incremental
    global route and runs the change script (``6_0_1_eco_edit.odb``),
@@ -672,9 +674,11 @@ inputs and both entry clock gates' enables are tied low, and every load of
 the 256 entry registers is tied to the value that an empty entry gives. The
 entry flops stay in place and on their scan chains, with no other load. The
 top's sign-off configuration therefore holds every scan-in pin low together
-with ``scan_en`` (see ``signoff/mirid_dpa.toml``). The figures of the ECO
-(cells touched, nets rerouted, setup and hold at both grades) come from the
-release 1.2 build (see runs/).
+with ``scan_en``, and its ``[frozen]`` table excepts the two entry clock
+gates, whose enables are the only change to the clock tree (see
+``signoff/mirid_dpa.toml``). The figures of the ECO (cells touched, nets
+rerouted, setup and hold at both grades) come from the release 1.2 build
+(see runs/).
 
 What was not checked
 --------------------

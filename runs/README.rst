@@ -366,3 +366,5 @@ Records:
 - ``metal_eco_drill.rst``: the metal-only ECO stage on the spare-cell
   tile (a drill, not a run of the table), with a wrong-size and a
   wrongly wired ECO that sign-off refuses
+- ``dr17_top_eco.rst``: the DR-17 metal-only ECO on the spare-cell top's
+  development build, beside its base at both grades
