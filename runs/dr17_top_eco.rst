@@ -117,5 +117,7 @@ showed (``release_1_2.rst``):
   chains' hold buffers were tied with the rest.
 
 The base's shift-mode hold miss came from the strip's clock, which arrived
-later than at release 1.1 once the spare clusters went in; the top's clock
+up to 28 ps later than in release 1.1's build. The tree stage already put the
+strip's sinks 9 ps after their target, before the top's clusters are placed,
+so the clusters are not its cause, and we have not found one. The top's clock
 stage now repairs hold on ``scan_en``'s paths, as the tile's does.

@@ -9,8 +9,8 @@ unset_case_analysis [get_ports scan_en]
 
 # scan_en switches only between shift and capture, never within the cycle that this repair works
 # to, so the setup of its paths is left out here. Hold does not depend on the period, so repair keeps
-# the SE pins above the hold margin too, as in the tile: with the spare clusters the strip's clock
-# came up to 28 ps later, and scan_en missed hold at SE pins of the result egress by 27 ps in shift.
+# the SE pins above the hold margin too, as in the tile. With the strip's clock up to 28 ps later than
+# at release 1.1, scan_en missed hold at SE pins of the result egress by 27 ps in shift.
 set_false_path -setup -from [get_ports scan_en]
 
 # Spare clusters over the top's own logic: the strip, the center channel and the clock's way in
