@@ -96,15 +96,37 @@ rest.
 Top
 ---
 
-The first top build (top-16) placed its clusters after global placement,
-like the tile, by a sweep over the logic. The sweep could not cover the
-cells of the SRAM pin channels (4.6 um wide, narrower than the cluster's
-6.4 um row), and a trial on release 1.1's top showed that the clock tree's
-buffers along the north edge, which come after placement, would lie up to
-73 um from any cluster. The clusters are therefore placed in the clock
-stage's hook, once the tree is built and the design is legal, into free row
-spans, and a cluster may split over two abutting rows of 3.3 um. That run
-then stopped in its own legality check, since a cluster had been placed in
-the gap between two row segments beside a macro: the site search took an
-obstacle's edge beyond the segment's end as the gap's end. The gaps are now
-clipped to their segment. top-17 placed 21 clusters with this script.
+A trial session on release 1.1's top placed the clusters after global
+placement, as in the tile, by the sweep over the logic. It could not cover
+the cells of the SRAM pin channels (4.6 um wide, narrower than the cluster's
+6.4 um row), and the clock tree's buffers along the north edge, which come
+after placement, lay up to 73 um from any cluster. The top therefore places
+its clusters in the clock stage's hook, once the tree is built and the design
+is legal, into free row spans, and a cluster may split over two abutting
+rows of 3.3 um.
+
+top-16, the first top with spares, stopped in that hook's legality check
+(DPL-0033): one cluster lay in the gap between two row segments beside a
+macro, because the site search took an obstacle's edge beyond the segment's
+end as the gap's end. The gaps are now clipped to their segment. top-17
+placed 21 clusters and routed; its floorplan check::
+
+  spares: 21 clusters (21 full), 36.4 um2, 2.47% of the standard-cell area
+  spares: every logic cell within 25.33 um of a full cluster (hold5031 farthest), limit 30.0 um
+  check_top_floorplan: PASS
+
+The share is above the 1% to 2% aimed at, because the top's 1,470 um2 of
+standard cells are spread thin along the strip, the channel and the north
+edge, and it is the 30 um reach that sets the count. top-17 was built from
+views of tile-P, whose layout differs from tile-Q only in the ties of the
+spare clock pins, so its sign-off runs failed LVS on the tile's GDS and are
+not counted. Its DR-17 ECO runs are in ``dr17_top_eco.rst`` and
+``release_1_2.rst``.
+
+top-17's strip clock arrives later than release 1.1's: the tree stage put
+the strip's sinks 9 ps after their target (380.0 against 371.2 ps), and
+routed, the array's skew is 68.8 ps against 39.8 ps, inside the 100 ps limit.
+The clusters are placed after the tree, so they are not its cause, and we
+have not found one. It made ``scan_en`` miss hold by 27 ps at SE pins of the
+result egress in shift mode, which the top's clock stage had left to that
+mode. The stage now repairs hold on ``scan_en``'s paths, as the tile's does.
