@@ -136,7 +136,7 @@ foreach line [split $annotation \n] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {$section eq "whole" && [llength $pin] && ![llength [get_nets -quiet -of_objects $pin]]} {
+  if {$section eq "whole" && [llength $pin] == 1 && [$pin net] eq "NULL"} {
     continue
   }
   if {$section eq "whole" && [llength [get_ports -quiet $name]]} {
