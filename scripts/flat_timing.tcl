@@ -119,8 +119,8 @@ foreach tile $linked {
   read_spef -path $tile $tile_spef
 }
 
-# Only an input port that drives nothing and a pin left open, such as a spare cell's output, may stay
-# without parasitics.
+# Only a driver that drives nothing may stay without parasitics: an unread input port, a pin left
+# open, such as a spare cell's output, or a spare tie cell whose net has no load yet.
 with_output_to_variable annotation {
   report_parasitic_annotation -report_unannotated
 }
@@ -136,8 +136,12 @@ foreach line [split $annotation \n] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {$section eq "whole" && [llength $pin] == 1 && [$pin net] eq "NULL"} {
-    continue
+  if {$section eq "whole" && [llength $pin] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                          [get_ports -quiet -of_objects $net -filter "direction == output"]]]} {
+      continue
+    }
   }
   if {$section eq "whole" && [llength [get_ports -quiet $name]]} {
     set net [get_nets -quiet $name]
