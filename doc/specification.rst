@@ -723,8 +723,8 @@ tile's standard-cell area. The top's logic is an inverted T, the strip and the
 center channel, with a bar along the north edge where the clock comes in, so
 its clusters are set by a sweep from the south-west. Each new cluster goes
 within 17.5 um of the first cell not yet covered, toward the uncovered logic
-around it, and covers 25 um. That takes about 22 clusters, some 3% of the top's
-1,240 um2 of standard cells. The share is above the tile's because the top's
+around it, and covers 25 um. That takes 21 clusters, 2.5% of the top's
+1,470 um2 of standard cells. The share is above the tile's because the top's
 logic is thin and long, and the reach, not the share, decides what a fix costs
 in wire. The margins of 2.5 and 5 um leave room for a cluster to step around
 flops, tap cells and macros to a free row, and for cells that legalization
