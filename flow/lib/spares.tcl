@@ -126,6 +126,7 @@ proc spare_row_gaps {row occupied taken} {
   set start [$row_box xMin]
   foreach span $blocked {
     lassign $span west east
+    set west [expr {min($west, [$row_box xMax])}]
     if {$west > $start} {
       lappend gaps [list $start $west]
     }
@@ -286,7 +287,7 @@ proc spare_place_clusters {block centers} {
     foreach {kind inst} $cells {
       foreach pin [$inst getITerms] {
         set mterm [$pin getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL"} {
+        if {[$mterm getSigType] in {POWER GROUND}} {
           continue
         }
         if {$kind eq "tiehi" && [$mterm getName] eq "H"} {
