@@ -25,6 +25,10 @@ grade study (``grade_1120_study.rst``). tile-M and top-14 give the sign-off
 command's figures from the development build, and tile-N and top-15 those
 of ``make signoff`` on a clean clone of commit 4097f82, whose figures at
 both grades ``signoff.csv`` holds as that command's ``--record`` wrote them.
+From tile-O and top-16 on, both levels carry spare cells. tile-R and top-18
+come from ``make signoff`` on a clean clone of 96c1daf, the release 1.2
+candidate, which is not released; ``signoff.csv`` still holds release 1.1's
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +183,46 @@ both grades ``signoff.csv`` holds as that command's ``--record`` wrote them.
      - 0
      - 3,365
      - 20,837
+   * - tile-O
+     - ``dpa_tile``
+     - spares, routed base at 893 ps (flow report; stopped before the hold ECO)
+     - +52.3
+     - 0
+     - not run
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - tile-P
+     - ``dpa_tile``
+     - repair aim 65 ps; hold ECO (flow), floorplan check failed on open spare clock pins
+     - +60.5
+     - 0
+     - +5.49
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+   * - tile-Q
+     - ``dpa_tile``
+     - sign-off at 893 ps (development build with spares)
+     - +67.8
+     - 0
+     - +5.59
+     - 0
+     - 0
+     - 3,408
+     - 21,207
+   * - tile-R
+     - ``dpa_tile``
+     - sign-off at 893 ps (clean clone of 96c1daf, release 1.2 candidate)
+     - +67.8
+     - 0
+     - +5.59
+     - 0
+     - 0
+     - 3,408
+     - 21,207
    * - top-1
      - ``mirid_dpa``
      - placement
@@ -329,6 +373,36 @@ both grades ``signoff.csv`` holds as that command's ``--record`` wrote them.
      - 0
      - 1,261
      - 9,026
+   * - top-16
+     - ``mirid_dpa``
+     - spares, stopped in the clock stage (DPL-0033)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not recorded
+   * - top-17
+     - ``mirid_dpa``
+     - spares and DR-17 ECO variants (development, tile-P views)
+     - +37.5 (flow)
+     - 0
+     - +3.4 (flow)
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+   * - top-18
+     - ``mirid_dpa``
+     - sign-off at 893 ps after the DR-17 ECO (clean clone of 96c1daf)
+     - +46.8
+     - 0
+     - +7.22
+     - 0
+     - 0
+     - 1,316
+     - 9,523
 
 Tile cells include 1,674 taps at placement; sign-off runs count placed
 cells without taps and fill. Top cells are standard cells without the
@@ -363,6 +437,10 @@ Records:
 - ``handoff_grades.rst``: the hand-off views at both speed grades on the
   1.0 layout, their planted defects, and the top's clock insertion, now
   timed flat
+- ``spare_cells.rst``: tile-O to tile-Q and top-16 to top-17, the spare
+  clusters in both levels
+- ``release_1_2.rst``: tile-R and top-18, the clean build of the release 1.2
+  candidate
 - ``metal_eco_drill.rst``: the metal-only ECO stage on the spare-cell
   tile (a drill, not a run of the table), with a wrong-size and a
   wrongly wired ECO that sign-off refuses

@@ -7,10 +7,122 @@ FP32, bit-exact against the reference model. Eight hardened tiles
 (`dpa_tile`, four lanes each) sit under the top (`mirid_dpa`) with five
 SRAMs, in ASAP7 at SS, 0.63 V, 100 C. It comes in two speed grades of
 `clk_core`, 1.12 GHz (893 ps) and 1.06 GHz (943 ps), from one layout.
+Work toward release 1.2 adds spare cells to both levels for metal-only
+ECOs, and makes DR-17 the first such ECO.
 
 <img src="runs/pictures/mirid_dpa_route.png" width="150" alt="mirid_dpa routed: eight tiles in two columns above the SRAM strip, the buses in the center channel">
 
-The picture is the routed top of run top-15, from the flow's final report.
+The picture is the routed top of run top-18, the release 1.2 candidate
+after its DR-17 ECO, from the flow's final report.
+
+## Release 1.2: candidate build, not declared
+
+Release 1.1 (below) stays the current release. `make signoff` on a clean
+clone of commit 96c1daf built the release 1.2 candidate (tile-R, top-18):
+the tile and the top with their spare cells, and DR-17 as a metal-only ECO
+on the top's base layers. The sign-off command gave SIGNOFF PASS for
+`dpa_tile_1120`, `dpa_tile_1060` (27 passed each), `mirid_dpa_1120` and
+`mirid_dpa_1060` (30 passed each, `frozen` among them). Release 1.2 is not
+declared on it, for three reasons (`runs/release_1_2.rst`):
+
+- The top's floorplan check failed: a buffer that repair put on the north
+  edge after the clusters were placed lies 32.43 um from the nearest full
+  cluster, against the specification's 30 um. The top must be built again
+  with clusters that cover that edge.
+- The two tile sign-off steps stopped on files that an earlier, stopped run
+  had left in their folders. Run again by hand in the same clone with the
+  step's own command, both gave SIGNOFF PASS.
+- Flat timing and `make check-clock` at 96c1daf failed on the spare tie
+  cells' unloaded nets, a fault of the check that commit 64167ef mends.
+  @FLAT_RERUN_README@
+
+### Spare cells and the metal-only ECO stage
+
+Both levels carry clusters of spare cells in their base layers, so that a
+fix found after the base masks are cut costs metal masks only. A cluster is
+an inverter, a buffer, a NAND2, a NOR2, an AOI21, an OAI21, an XOR2, an
+XNOR2, an AO22 (the library has no MUX2), a scan flop, a clock gate and its
+own tie-high and tie-low cells, all LVT, in one row of 6.4 um or two of
+3.3 um. Each tile has 20 clusters on a grid over its logic, 1.0% of its
+standard-cell area, and every tile cell lies within 12.9 um of one
+(limit 15 um). The top has 21 clusters along its strip, center
+channel and north edge, 2.5% of its standard-cell area, and
+every top cell should lie within 30 um of one, which top-18 misses (below). The flow places them,
+fixes them, ties their inputs, leaves their outputs open and keeps them out
+of scan, the clock tree, repair and the hold ECO (`flow/lib/spares.tcl`,
+`doc/specification.rst`, Spare cells). The hand-off lists every spare of a
+level with its master, place and orientation (`LEVEL_spares.tsv`).
+
+The metal-only ECO stage (`flow/lib/metal_eco_stage.tcl`, a flow variant of
+its own) starts from a signed-off database, runs a change script that
+rewires pins, wires in spares and ties loads off by query, refuses any
+added, removed, moved or resized cell, reroutes the touched nets
+incrementally, and hands on to the flow's extraction, reports and GDS. Its
+sign-off configurations keep the base layers, pins, pin order and outline
+with `[frozen]` against the start database, and prove the ECO's netlist
+against the resynthesised RTL with `equiv` (`doc/integration.rst`, Spare
+cells and metal-only ECOs). A drill at the tile (a third reset edge built
+from a spare flop, two inverters and a NAND2) and two bad ECOs, one refused
+by `frozen` and one by `equiv`, are in `runs/metal_eco_drill.rst`.
+
+### DR-17, the first metal-only ECO
+
+The activation skid buffer never stores a beat, and `make act-skid-proof`
+proves it by k-induction over the top, with the tiles and SRAMs cut, in
+about 8 s (`tests/act_skid_proof/README.rst`). The RTL now builds that
+buffer without entries (`ACT_SKID_ENTRIES` = 0), and `make act-skid-equiv`
+proves the new top equal to release 1.1's at every port and macro input.
+The top's base layers are still built with release 1.1's two entries, and
+the ECO takes them out of use in metal: the skid's count reads 0 at its
+loads, every load of the 256 entry registers moves onto constant nets
+driven by spare inverters and buffers, and the second entry gate takes the
+first one's enable, which the proof shows never rises. The entries stay in
+place and on their scan chains. The ECO touched 271 cells (8
+of them spares) and rerouted 271 nets, and `frozen` counted 0 cells
+added, removed, resized or moved. DR-17 is closed in `doc/design_review.rst`.
+
+### What changed from 1.1
+
+- Spare clusters, the metal-only ECO stage and DR-17, as above.
+- The tile's setup repair aims at 65 ps rather than 50 after the clock tree
+  and after global route, and the hold ECO repairs setup again on its
+  extraction to the same aim. The first tile with spares routed the
+  recon unit's `lane_select` paths at +52.3 ps, under the hold ECO's 60 ps
+  floor; they had met the old 50 ps aim at global route with 7 ps to spare
+  at 1.1. The floor, the hold margins, the uncertainty and the derates are
+  those of 1.1 (`runs/spare_cells.rst`).
+- The top's clock stage repairs hold on `scan_en`'s paths, as the tile's
+  does. The strip's clock came up to 28 ps later than at 1.1 in this build,
+  and `scan_en` missed hold by 27 ps in shift at SE pins of the result egress.
+  We have not found why the strip's clock moved.
+- The tile mutants that the bench misses now have tests or proofs outside
+  the locked bench (`make mutant-proofs`, `runs/function.rst`).
+- The project's own checks leave the spare flops and clock gates out of the
+  chains, the clock-tree sinks and the clocked registers, and check every
+  cluster (members, placement, `dont_touch`, ties, reach).
+
+### Candidate figures
+
+Setup and the figures that follow the period are given for each grade;
+the rest are the same at both. 1.1's figures (tile-N, top-15, 893 ps) stand
+beside them. All come from the sign-off command unless named.
+
+| target | specification | candidate, 1.12 GHz (893 ps) | candidate, 1.06 GHz (943 ps) | 1.1 at 893 ps | run |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS at both levels | `dpa_tile_1120` 27 passed, `mirid_dpa_1120` 30 passed | `dpa_tile_1060` 27 passed, `mirid_dpa_1060` 30 passed | 27 and 29 passed | tile-R, top-18 |
+| release bars (`--release`) | pass, nothing open | @BARS_1120@ | @BARS_1060@ | passed | tile-R, top-18 |
+| setup at SS | slack >= 0 | tile +67.8 ps, top +46.8 ps | tile +117.8 ps, top +96.8 ps | tile +61.5, top +37.2 ps | tile-R, top-18 |
+| hold at FF | slack >= 0 | tile +5.59 ps, top +7.22 ps | the same | tile +5.84, top +5.88 ps | tile-R, top-18 |
+| DR-17 ECO (`frozen`) | metal only | 0 cells added, removed, resized or moved; 272 nets rerouted | the same | none | top-18 |
+| spare reach | 15 um in a tile, 30 um at the top | tile 12.93 um; top 32.43 um (fails) | the same | no spares | tile-R, top-18 (own checks) |
+| spare share | about 1% to 2% | tile 1.00%, top 2.49% | the same | none | tile-R, top-18 (own checks) |
+| tile utilization | 58% (own check 55% to 61%) | 60.9% | the same | 60.2% | tile-R |
+| array skew | 100 ps | 66.2 ps (`clock_report.tcl`, strip 377.4 to 407.1 ps) | the same | 39.8 ps at 1.1's clock stage | top-18 |
+| static IR drop | 1% tile, 2% top | 0.52%, 1.48% | 0.49%, 1.44% | 0.52%, 1.48% | tile-R, top-18 |
+| power (TT, workload) | none | tile 4.02 mW, whole 70.7 mW | 3.81, 68.0 mW | 4.01, 70.4 mW | tile-R, top-18 |
+| cells at synthesis | tile about 24,000, top about 14,000 | tile 20,245, top 5,061 (RTL without entries) | the same | 20,245 and 5,904 | tile-R, top-18 |
+| outline | 5,840 and 70,500 um2 | 5,838.5 and 70,482 um2 | the same | the same | tile-R, top-18 |
+| scan shift | every chain | all 41,049 flops in 14 chains | the same | the same | top-18 (`make scan-shift`) |
 
 ## Release 1.1
 
@@ -115,11 +227,34 @@ and skew over both levels, the top's channels and SLVT share, the bump list,
 the tile's floorplan, bit-slice, S3-placement and clock checks, and the
 egress equivalence proof. `signoff/pending` lists nothing.
 
-Open, and thin:
+Closed in the 1.2 work, on the candidate build: spare clusters in both
+levels with their own checks and hand-off lists, the metal-only ECO stage
+with a drill at the tile on tile-R and two bad ECOs that `frozen` and
+`equiv` refuse (on a development tile), DR-17 proved (`make
+act-skid-proof`), removed in the RTL with a port-equivalence proof (`make
+act-skid-equiv`) and made as a metal-only ECO that signs off at both grades,
+and the tile mutants that the bench misses covered by tests or proofs.
+`signoff/pending` lists nothing.
 
-- The tile's setup at 893 ps (+61.5 ps) is 1.5 ps above the hold ECO's
-  60 ps setup floor. A change that cost the tile 2 ps would stop its flow at
-  the ECO stage, although sign-off would still pass.
+Open for release 1.2:
+
+- The top's spare clusters miss the 30 um reach at one repair buffer on
+  the north edge (32.43 um), so the top must be built again, and then
+  `make signoff` and `make release` must pass on one clean clone of the
+  release commit.
+- The strip's clock arrives later than at 1.1 (array skew 66.2 ps against
+  39.8 ps, inside the 100 ps limit), and we have not found the cause.
+- The bad-ECO demonstrations have not been repeated on tile-R.
+- The metal-only ECO stage stops on a router error DRT-1231 and leaves the
+  retry to the engineer; it has not met one.
+
+Open, and thin (as at 1.1, with the candidate's figures where they differ):
+
+- The tile's setup at 893 ps was +61.5 ps at 1.1, 1.5 ps above the hold
+  ECO's 60 ps floor. The candidate's repair aims at 65 ps and the hold ECO
+  repairs setup on its extraction, which gave +67.8 ps, but the bounding
+  path (the recon unit's `lane_select` into a lane's operand register) is
+  unchanged and loses about 6 ps between global and detailed routing.
 - The tile's hold at FF (+5.84 ps) rests on its hold ECO. The ECO's router
   once stopped with an error on an unchanged pin (tile-J in
   `runs/tile_bit_slices.rst`), whose cause we did not find. It did not recur.
@@ -146,11 +281,11 @@ Open, and thin:
 - `make egress-equiv` is a zero-delay, two-state proof against release
   1.0's egress, kept as a fixture, and leaves the modules' own assertions to
   the bench, which runs them with `--assert`.
-- The activation skid buffer never stores a beat. `make act-skid-proof`
-  proves it, and the RTL now builds that buffer without entries
-  (`ACT_SKID_ENTRIES` = 0, DR-17). The release 1.1 layouts still hold its 256
-  entry flops and their clock gates, which release 1.2 removes by a
-  metal-only ECO at the top.
+- The DR-17 ECO leaves the activation skid's 256 entry flops and their
+  clock gates in place with no functional load, and `equiv` decides them
+  only with every scan-in pin held low beside `scan_en`
+  (`signoff/mirid_dpa.toml`). The tile's utilization (60.9%) is 0.1 point
+  inside its check.
 - A few percent of each lane's S3 cells lie just outside its column, and
   29% to 68% of the buffers that repair adds on S3 paths do.
 - The tile mutants that the bench misses are listed in
@@ -164,7 +299,9 @@ Open, and thin:
 
 `make handoff` builds every view from the signed-off databases (the tile's
 hold-ECO database and the top's final one) into `build/handoff/`, and
-`make signoff` ends with it. The views are those of release 1.1, and one
+`make signoff` ends with it. The views of release 1.1 were built from
+a95be2a. From 1.2 on the top's views come from its DR-17 ECO variant, and
+each level's list of spare cells is among them. One
 layout serves both speed grades in `GRADES` (1120 and 1060). For each of
 `dpa_tile` and `mirid_dpa` the physical views keep plain names: the GDS, the
 LEF (the top's with its M9 supply pins and obstructions up to M9), the
@@ -183,6 +320,7 @@ tile's netlist and SPEF under every tile instance, one corner a session.
 | layout | `LEVEL.gds` | both |
 | abstract | `LEVEL.lef` | both |
 | netlists | `LEVEL.v`, `LEVEL_physical.v` (with physical cells) | both |
+| spare cells | `LEVEL_spares.tsv` (instance, master, place, orientation, net on the output if in use), from 1.2 | both |
 | parasitics | `LEVEL_ss.spef`, `LEVEL_tt.spef`, `LEVEL_ff.spef` | both |
 | timing models | `LEVEL_1120_ss.lib`, `_tt`, `_ff` and `LEVEL_1060_ss.lib`, `_tt`, `_ff` | one each |
 | constraints | `LEVEL_GRADE_func_CORNER.sdc`, `LEVEL_GRADE_shift_CORNER.sdc` for SS, TT and FF | one each |
@@ -211,10 +349,11 @@ The test command is `make ci` (called by `.ci/run`). It runs the model's
 self-test, checks that `tests/cases` is what the model writes, runs the
 sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants`
 checks at both levels, the `LANES` = 3 bench, the four-state reset check,
-the egress equivalence proof, the tile mutant tests and proofs, the tile
+the egress equivalence proof, the activation skid proof and the top's
+equivalence with release 1.1, the tile mutant tests and proofs, the tile
 through global placement with the project's floorplan and constraint checks,
 and the sign-off command's early run at both levels, all at the 1.12 GHz
-grade. It ends with a line such as `10 passed, 0 failed`.
+grade. It ends with a line such as `12 passed, 0 failed`.
 
 `make signoff` builds both levels once from the sources to GDS at
 `GRADE=1120`, runs the sign-off command in full on each at both grades with
@@ -246,6 +385,10 @@ Main targets:
 | `make dpa_tile-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-finish` | the tile by stage, each from the database the stage before it saved |
 | `make dpa_tile-eco` | the hold ECO on the routed tile, as the flow variant `eco` |
 | `make eco-stage-test` | the hold ECO on three planted hold misses (about 21 minutes) |
+| `make mirid_dpa-eco` | the top's DR-17 metal-only ECO on its routed base, as the flow variant `eco` |
+| `make dpa_tile-metal-eco TILE_METAL_ECO=NAME TILE_METAL_ECO_CHANGE=SCRIPT` | a metal-only ECO on the signed-off tile |
+| `make metal-eco-drill`, `-signoff`, `-resized`, `-miswired` | the tile drill and the two bad ECOs (`runs/metal_eco_drill.rst`) |
+| `make mutant-proofs` | the tile mutants' tests and proofs (`tests/mutant_proofs/README.rst`) |
 | `make dpa_tile-views`, `make dpa_tile-signoff` | the tile's LEF and Liberty views at SS, TT and FF; its sign-off |
 | `make mirid_dpa-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-finish`, `-signoff` | the top by stage, and its sign-off |
 | `make mirid_dpa-check`, `make mirid_dpa-bumps` | the top's channels and SLVT share; the bump list against the floorplan |
