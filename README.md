@@ -34,7 +34,9 @@ declared on it, for three reasons (`runs/release_1_2.rst`):
   step's own command, both gave SIGNOFF PASS.
 - Flat timing and `make check-clock` at 96c1daf failed on the spare tie
   cells' unloaded nets, a fault of the check that commit 64167ef mends.
-  @FLAT_RERUN_README@
+  With that script in the same clone, flat timing at both grades and
+  `make check-clock` passed: flat setup +46.6 ps at 893 ps, flat hold
+  +5.6 ps, insertion 400.7 ps, skew 51.3 ps over the array (1.1: 33.0 ps).
 
 ### Spare cells and the metal-only ECO stage
 
@@ -110,7 +112,7 @@ beside them. All come from the sign-off command unless named.
 | target | specification | candidate, 1.12 GHz (893 ps) | candidate, 1.06 GHz (943 ps) | 1.1 at 893 ps | run |
 |---|---|---|---|---|---|
 | sign-off | SIGNOFF PASS at both levels | `dpa_tile_1120` 27 passed, `mirid_dpa_1120` 30 passed | `dpa_tile_1060` 27 passed, `mirid_dpa_1060` 30 passed | 27 and 29 passed | tile-R, top-18 |
-| release bars (`--release`) | pass, nothing open | @BARS_1120@ | @BARS_1060@ | passed | tile-R, top-18 |
+| release bars (`--release`) | pass, nothing open | `dpa_tile_1120` 28 passed, `mirid_dpa_1120` 31 passed | `dpa_tile_1060` 28 passed, `mirid_dpa_1060` 31 passed | passed | tile-R, top-18 |
 | setup at SS | slack >= 0 | tile +67.8 ps, top +46.8 ps | tile +117.8 ps, top +96.8 ps | tile +61.5, top +37.2 ps | tile-R, top-18 |
 | hold at FF | slack >= 0 | tile +5.59 ps, top +7.22 ps | the same | tile +5.84, top +5.88 ps | tile-R, top-18 |
 | DR-17 ECO (`frozen`) | metal only | 0 cells added, removed, resized or moved; 272 nets rerouted | the same | none | top-18 |
