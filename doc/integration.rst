@@ -604,7 +604,7 @@ Spare cells and metal-only ECOs
 -------------------------------
 
 Both levels carry clusters of spare cells in their base layers, 20 in each
-tile and 21 at the top (see Spare cells in the specification). A fix
+tile and 22 at the top (see Spare cells in the specification). A fix
 found after the base masks are cut is made from them as a metal-only ECO on
 the signed-off routed database: pins are moved onto other nets, spares are
 wired in, and a net is tied off by moving its loads onto the tie net of a

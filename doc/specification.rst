@@ -723,8 +723,13 @@ tile's standard-cell area. The top's logic is an inverted T, the strip and the
 center channel, with a bar along the north edge where the clock comes in, so
 its clusters are set by a sweep from the south-west. Each new cluster goes
 within 17.5 um of the first cell not yet covered, toward the uncovered logic
-around it, and covers 25 um. That takes 21 clusters, 2.5% of the top's
-1,470 um2 of standard cells. The share is above the tile's because the top's
+around it, and covers 25 um. That takes 21 clusters over the logic that
+stands once the clock tree is built. The repair at global route then adds
+buffers along long nets, and some of those nets run around the tiles through
+the die's margins, so the sweep runs once more after that repair and adds a
+cluster wherever a new cell lies more than 25 um from every placed cluster.
+In release 1.2 that added one cluster in the north margin, 22 in all and
+about 2.6% of the top's 1,470 um2 of standard cells. The share is above the tile's because the top's
 logic is thin and long, and the reach, not the share, decides what a fix costs
 in wire. The margins of 2.5 and 5 um leave room for a cluster to step around
 flops, tap cells and macros to a free row, and for cells that legalization
@@ -736,7 +741,8 @@ In the tile the flow places the clusters right after global placement and the
 scan stitching, so the placer spreads the bit slices around them. At the top
 it places them once the clock tree stands and the design is legal, into free
 row spans, since the tree's buffers along the north edge are logic that a fix
-may need to reach. Spares are fixed in place (``FIRM``) and ``dont_touch``, so no
+may need to reach, and tops them up after the repair at global route, the last
+step that adds cells. Spares are fixed in place (``FIRM``) and ``dont_touch``, so no
 spare joins a scan chain or the clock tree, and repair, resizing and the hold
 ECO leave them alone. The tile's flop and clock gate get their ``dont_touch``
 once the tree is built, since the tree builder stops on a ``dont_touch`` flop.

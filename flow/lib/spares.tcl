@@ -254,7 +254,11 @@ proc spare_place_clusters {block centers} {
     dict set taken [[$row getBBox] yMin] {}
   }
 
+  # Numbers go on from the clusters already placed
   set number 0
+  foreach prefix [dict keys [spare_clusters $block]] {
+    set number [expr {max($number, [scan [string range $prefix 7 end] %d] + 1)}]
+  }
   set placed {}
   foreach center $centers {
     lassign $center x y
@@ -323,17 +327,22 @@ proc spare_dont_touch {with_sequential} {
   }
 }
 
-# Distance from every logic cell to the nearest full cluster, in um: the largest and its cell
-proc spare_reach {block} {
+# The spare cells of each cluster, by the cluster's prefix
+proc spare_clusters {block} {
   set clusters {}
   foreach inst [$block getInsts] {
     if {[regexp {^(spare_c[0-9]+)_} [$inst getName] -> prefix]} {
       dict lappend clusters $prefix $inst
     }
   }
+  return $clusters
+}
+
+# Centers of the full clusters, in database units
+proc spare_full_centers {block} {
   set kinds [llength [spare_masters]]
   set centers {}
-  dict for {prefix cells} $clusters {
+  dict for {prefix cells} [spare_clusters $block] {
     if {3 * [llength $cells] != $kinds} {
       continue
     }
@@ -351,6 +360,13 @@ proc spare_reach {block} {
     lappend centers [list [expr {([tcl::mathfunc::min {*}$west] + [tcl::mathfunc::max {*}$east]) / 2.0}] \
                           [expr {([tcl::mathfunc::min {*}$south] + [tcl::mathfunc::max {*}$north]) / 2.0}]]
   }
+  return $centers
+}
+
+# Distance from every logic cell to the nearest full cluster, in um: the largest and its cell
+proc spare_reach {block} {
+  set clusters [spare_clusters $block]
+  set centers [spare_full_centers $block]
   set units [[$block getTech] getDbUnitsPerMicron]
   set worst 0.0
   set worst_cell ""
@@ -378,7 +394,9 @@ proc spare_reach {block} {
 
 # Cluster centers for logic of any shape: sweep the logic from the south-west, and put each new
 # cluster up to 0.7 radius from the first uncovered cell, toward the uncovered logic around it,
-# on the nearest free row span. Cells are taken in bins of 2 um.
+# on the nearest free row span. Cells are taken in bins of 2 um. Logic within radius of a full
+# cluster that is already placed counts as covered, so a later sweep adds clusters only where
+# cells have come in since.
 proc spare_cover {block radius} {
   set units [[$block getTech] getDbUnitsPerMicron]
   set bin 2.0
@@ -413,10 +431,23 @@ proc spare_cover {block radius} {
   }
   set bins [dict filter $bins script {key value} {dict exists $free $key}]
 
+  set placed [lmap center [spare_full_centers $block] {
+    lmap value $center {expr {$value / $units}}
+  }]
   set uncovered {}
   foreach key [lsort -integer -index 1 [lsort -integer -index 0 [dict keys $bins]]] {
     lassign $key y x
-    lappend uncovered [list [expr {($x + 0.5) * $bin}] [expr {($y + 0.5) * $bin}]]
+    set point [list [expr {($x + 0.5) * $bin}] [expr {($y + 0.5) * $bin}]]
+    set near 0
+    foreach center $placed {
+      if {hypot([lindex $center 0] - [lindex $point 0], [lindex $center 1] - [lindex $point 1]) <= $radius} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lappend uncovered $point
+    }
   }
 
   set spans [spare_obstacles $block]

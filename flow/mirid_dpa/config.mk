@@ -84,6 +84,7 @@ export TOP_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 12
 
 # Routing and finish
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/mirid_dpa/global_route.tcl
 # Every row is filled with the platform's filler and decap cells. Metal fill stays off, because the
 # kit's rules have no density limit and the platform gives density_fill no rule file. The tile's
 # GDS, from its hold ECO, is merged in; the fakeram macros have none.
@@ -98,3 +99,4 @@ export PROJECT_FLOW = $(PROJECT)/flow
 STAGES = $(WORK_HOME)/results/asap7/mirid_dpa/base
 $(STAGES)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(PROJECT)/flow/lib/scan.tcl
 $(STAGES)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PROJECT)/flow/lib/spares.tcl
+$(STAGES)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(PROJECT)/flow/lib/spares.tcl
