@@ -141,27 +141,125 @@ ties those pins, and this run on tile-R replaces the first one. On tile-R
 Bad ECOs
 --------
 
-Two wrong changes are made on copies, and each must be refused. A change
-that also swaps the cell before ``tile_reset`` for its RVT twin of the same
-size (``make metal-eco-drill-resized``) must be stopped by the stage itself
-and by frozen. A change that puts ``tile_reset``'s D on the output of the
-second inverter instead of the NAND's (``make metal-eco-drill-miswired``)
-passes the stage and frozen and must be refused by equiv.
+Two wrong changes are made on copies of the drill, and each must be refused.
+Both ran on tile-R from the same start as the drill, with the stage on 4
+threads, and the sign-off command judged each at the 1120 grade with
+``--only frozen,equiv`` in its own folder (``build/dpa_tile/metal_eco_drill_resized``
+and ``build/dpa_tile/metal_eco_drill_miswired``). ``make -n`` showed only the
+variants' own synthesis, stage, report, GDS and sign-off, and nothing in
+``base/`` or ``eco/`` ran again.
 
-Neither was run on tile-R. On the development tile the stage stopped the
-first (``FLW-0972``, 1 cell moved or resized), frozen failed on the flavour
-swap made outside the stage (cells_resized = 1), and equiv refused the
-second on ``u_reset.tile_reset``.
+.. list-table:: Bad ECOs on tile-R, grade 1120
+   :header-rows: 1
+
+   * - check
+     - drill
+     - resized
+     - miswired
+   * - stage
+     - 11 pins, 9 nets, 396 s
+     - stopped, FLW-0972
+     - 12 pins, 9 nets, 433 s
+   * - frozen
+     - PASS
+     - FAIL on base_layers, cells_resized = 1
+     - PASS, 5 of 5 items
+   * - equiv
+     - PASS, 4,920 registers
+     - PASS, 4,920 registers
+     - FAIL on the next state of ``u_reset.tile_reset``
+   * - whole target
+     - 528 s without sign-off
+     - 139 s
+     - 656 s
+
+Both targets ended with make's exit status 2, because the last step of each
+is the sign-off run that must fail. A crash would end the same way, so the
+logs and ``report.json`` were read to confirm that each failure was the
+intended refusal.
+
+The first change (``make metal-eco-drill-resized``) adds to the drill a swap
+of the cell that drives ``tile_reset``'s old next state (``u_reset/_6_``)
+from NAND2x2_ASAP7_75t_SL to its RVT twin NAND2x2_ASAP7_75t_R. The stage
+compared every instance with the start right after the edits and stopped
+13 s into the run, before any routing.
+
+.. code-block:: text
+
+   [WARNING FLW-0971] u_reset/_6_ was moved or resized by the change.
+   [ERROR FLW-0972] The change is not in metal alone: 0 cells added, 1 moved or resized, 0 removed.
+
+A stopped stage leaves no result for frozen to judge, so the target then
+swaps ``u_reset/reset_sampled`` from SDFHx1_ASAP7_75t_L to
+SDFHx1_ASAP7_75t_R on a copy of the drill's routed result
+(``tests/metal_eco/swap_flavour.tcl``) and runs the flow's report and GDS on
+it. Frozen failed on base_layers with cells_resized = 1 (no cells added,
+removed or moved, and the drill's 9 nets rerouted). Equiv passed, as it must
+for a change of threshold flavour alone.
+
+.. code-block:: text
+
+   PASS  equiv        5 of 5 items passed, 42 s
+   FAIL  frozen       4 of 5 items passed, 43 s
+           fail base_layers: 2 changes: u_reset.reset_sampled$_DFF_P_ (SDFHx1_ASAP7_75t_L gone from 0.648 36.72 R0), u_reset.reset_sampled$_DFF_P_ (SDFHx1_ASAP7_75t_R new at 0.648 36.72 R0)
+   SIGNOFF FAIL dpa_tile_metal_eco_drill_resized_1120 (not signed off): 1 passed; failed: frozen; ...
+
+Of its 139 s, the stage took 13 s to stop, the swap, report and GDS of the
+copy 80 s and the sign-off command 46 s.
+
+The second change (``make metal-eco-drill-miswired``) puts ``tile_reset``'s
+D on the output of the second inverter (``u_reset/tile_reset_next_n``)
+instead of the NAND's. The target first synthesised the drill's RTL again,
+in 52 s, and the netlist came out identical to the drill's (sha256
+7e2b312fabb253ca). The stage has no way to tell a wrong connection from a
+right one, and it finished with a clean route and the same slacks as the
+drill's own stage run.
+
+.. code-block:: text
+
+   [INFO FLW-0982] u_reset/tile_reset$_DFF_P_/D: u_reset/tile_reset_next_eco -> u_reset/tile_reset_next_n
+   [INFO DRT-0199]   Number of violations = 35.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0975] after the ECO, slow corner: setup 67.82 ps, hold 14.43 ps
+   [INFO FLW-0975] after the ECO, fast corner: setup 184.10 ps, hold 4.96 ps
+   [INFO FLW-0976] 12 pins reconnected, 5 cells touched, 4 of them spares, 9 nets rerouted.
+   [INFO FLW-0979] Metal-only ECO stage took 433 s.
+
+Frozen passed and equiv refused the layout on ``tile_reset``'s next state.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 48 s
+   FAIL  equiv        4 of 5 items passed, 54 s
+           fail registers: 1 of 4919 registers' next states differ from the synthesised netlist: u_reset.tile_reset
+           note: 1 registers of the synthesised netlist have no partner: u_reset.reset_held
+   SIGNOFF FAIL dpa_tile_metal_eco_drill_miswired_1120 (not signed off): 1 passed; failed: equiv; ...
+
+The 99 outputs still proved equal, so the refusal rests on the register
+check alone. With the D pin moved, the NAND's output net
+``u_reset/tile_reset_next_eco`` keeps only the NAND's Y and has no wire, and
+the spare flop that holds ``reset_held`` feeds nothing but that NAND. Equiv
+found no partner for ``reset_held`` and compared 4,919 registers. Frozen
+counted 8 nets rerouted against the stage's 9, which fits that net having no
+wire. Of the 656 s, synthesis took 52 s, the stage 445 s with its start-up,
+the report and GDS 103 s and the sign-off command 56 s.
+
+The development tile had given the same three refusals (``FLW-0972``,
+cells_resized = 1 and ``u_reset.tile_reset``).
 
 What was not run
 ----------------
 
-- Both bad ECOs on tile-R.
-- The other checks of the sign-off command (lock, bench, coverage, mutants,
-  gatesim, size, rtl, structure, crossings, placement, macros, grid,
-  antenna, power, ir and the project checks). rtl would fail by design,
-  because ``rtl/`` does not hold the drill's change. The bench did not run
-  on the changed RTL or on the drill's netlist.
+- The bad ECOs at the 1060 grade, and every check but frozen and equiv on
+  them.
+- Frozen never saw the swap of ``u_reset/_6_``, because the stage stopped
+  before writing a result, and the stage never saw the swap of
+  ``reset_sampled`` that frozen judged.
+- The other checks of the sign-off command on the drill (lock, bench,
+  coverage, mutants, gatesim, size, rtl, structure, crossings, placement,
+  macros, grid, antenna, power, ir and the project checks). rtl would fail
+  by design, because ``rtl/`` does not hold the drill's change. The bench did
+  not run on the changed RTL or on the drill's netlist.
 - The DRC deck ran on the sign-off command's sample of 36 of the tile's 64
   windows.
 - No top was built on the drill's tile.
