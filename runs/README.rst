@@ -27,8 +27,10 @@ of ``make signoff`` on a clean clone of commit 4097f82, whose figures at
 both grades ``signoff.csv`` holds as that command's ``--record`` wrote them.
 From tile-O and top-16 on, both levels carry spare cells. tile-R and top-18
 come from ``make signoff`` on a clean clone of 96c1daf, the release 1.2
-candidate, which is not released; ``signoff.csv`` still holds release 1.1's
-figures.
+candidate, which was not released. tile-S and top-19 come from ``make
+signoff`` on a clean clone of 1755505, release 1.2, whose figures at both
+grades ``signoff.csv`` now holds; tile-S's database is byte-identical to
+tile-R's.
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +225,16 @@ figures.
      - 0
      - 3,408
      - 21,207
+   * - tile-S
+     - ``dpa_tile``
+     - sign-off at 893 ps (clean clone of 1755505, release 1.2)
+     - +67.8
+     - 0
+     - +5.59
+     - 0
+     - 0
+     - 3,408
+     - 21,207
    * - top-1
      - ``mirid_dpa``
      - placement
@@ -403,6 +415,16 @@ figures.
      - 0
      - 1,316
      - 9,523
+   * - top-19
+     - ``mirid_dpa``
+     - sign-off at 893 ps after the DR-17 ECO (clean clone of 1755505, release 1.2)
+     - +43.2
+     - 0
+     - +7.17
+     - 0
+     - 0
+     - 1,318
+     - 9,536
 
 Tile cells include 1,674 taps at placement; sign-off runs count placed
 cells without taps and fill. Top cells are standard cells without the
@@ -439,8 +461,9 @@ Records:
   timed flat
 - ``spare_cells.rst``: tile-O to tile-Q and top-16 to top-17, the spare
   clusters in both levels
-- ``release_1_2.rst``: tile-R and top-18, the clean build of the release 1.2
-  candidate
+- ``release_1_2.rst``: tile-S and top-19, the clean build of release 1.2
+- ``release_1_2_candidate.rst``: tile-R and top-18, the clean build of the
+  release 1.2 candidate, whose top missed the spare clusters' reach
 - ``metal_eco_drill.rst``: the metal-only ECO stage on the spare-cell
   tile (a drill, not a run of the table), with a wrong-size and a
   wrongly wired ECO that sign-off refuses

@@ -1,211 +1,188 @@
-Release 1.2 candidate build (tile-R, top-18)
-============================================
+Release 1.2 build (tile-S, top-19)
+==================================
 
-``make signoff`` ran on a clean clone of commit 96c1daf, with the lock copied
-beside it, on 15 cores. It built the tile with its 20 spare clusters, the
-top's base layers with release 1.1's activation skid and 21 spare clusters,
-and the DR-17 ECO on them, then signed off both levels at both grades with
-``--record``. Release 1.2 is not declared on it: the top's own floorplan
-check failed on the spare clusters' reach, and two steps failed for reasons
-outside the design, as set out below. Its summary:
-
-.. code-block:: text
-
-   PASS tile-layout        1561 s
-   FAIL tile-signoff-1060      1 s
-   FAIL tile-signoff-1120      1 s
-   PASS top-layout         1846 s
-   PASS top-signoff-1120   1025 s
-   PASS top-signoff-1060   1290 s
-   FAIL top-floorplan         1 s
-   PASS bumps                 1 s
-   PASS scan-shift          218 s
-   PASS reset-x               1 s
-   FAIL flat-timing-1120    140 s
-   FAIL flat-timing-1060    139 s
-   FAIL check-clock          79 s
-   PASS handoff             385 s
-   signoff: 8 passed, 6 failed; runs/signoff.csv holds the figures of this run
-
-What failed
------------
-
-The two tile sign-off steps stopped at once with ``SIGNOFF ERROR ... holds
-files that signoff did not write``. An earlier ``make signoff`` in the same
-folder, which we had stopped to take a fix, left a shell running, and its
-tile sign-off steps wrote tracebacks into the new clone's
-``build/dpa_tile/signoff_GRADE``. We removed the two folders and ran the
-step's own command by hand in the clone (``signoff run signoff/dpa_tile.toml
--D grade=GRADE -j 4 --record --out build/dpa_tile/signoff_GRADE``)::
-
-  SIGNOFF PASS dpa_tile_1120: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-  SIGNOFF PASS dpa_tile_1060: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-
-The top's floorplan check failed on the spares' reach::
-
-  spares: 21 clusters (21 full), 36.4 um2, 2.49% of the standard-cell area
-  spares: every logic cell within 32.43 um of a full cluster (wire5016 farthest), limit 30.0 um
-  FAIL wire5016 is 32.43 um from the nearest full spare cluster, over 30.0 um
-
-``wire5016`` is a ``BUFx6f`` at (53.1, 408.2) um on the north edge, which the
-repair after global routing put on a long net there. The top places its
-clusters in the clock stage, and such buffers come later, so the 5 um margin
-of the sweep (25 um against the 30 um limit) did not hold for them. The
-development build top-17 had every cell within 25.33 um. A fix must cover
-the rows of the north edge, where repair can put such buffers, or place
-the clusters with a wider margin there, and then the top must be built
-again. This is open.
-
-``make flat-timing`` at this commit fails on the parasitics of the spare tie
-cells, whose nets have no load and so no wire (``FAIL parasitics: 184
-drivers or loads without parasitics whole:spare_c00_tiehi/H``). Commit
-64167ef lets a driver that drives nothing go without parasitics, as the
-hand-off checks already did. ``make check-clock`` loads the flat design
-with the same script and failed the same way. With that script put into the same clone (nothing else
-changed), both flat-timing steps and ``make check-clock`` passed:
+``make signoff`` ran on a clean clone of commit 1755505, with the lock copied
+beside it, on 15 cores, in 94 minutes. It built the tile with its 20 spare
+clusters, the top's base layers with release 1.1's activation skid and 22
+spare clusters, and the DR-17 metal-only ECO on them. It then signed off
+both levels at both grades with ``--record`` and ran every own check and the
+hand-off. ``make release`` then ran on the same build. Its summary:
 
 .. code-block:: text
 
-   PASS setup func SS: WNS 46.6 ps, TNS 0.0 ps
-   PASS hold func FF: WNS 5.6 ps, TNS 0.0 ps
-   PASS scan enable from its port: setup 7043.8 ps, hold 59.2 ps      (shift, SS)
-   PASS hold shift FF: WNS 5.6 ps, TNS 0.0 ps
-   PASS insertion inside a tile: 188.7 ps at u_tile_w0/g_lane[1].u_lane/s1_product[0]$_DFF_P_/CLK (limit 350 ps)
-   PASS skew inside a tile: 29.2 ps in u_tile_w0 (limit 80 ps)
-   PASS insertion from the top pin: 400.7 ps at u_wgt_skid/pin_data[66]$_DFF_P_/CLK (limit 595 ps)
-   PASS skew over the array: 51.3 ps, 349.5 to 400.7 ps (limit 100 ps)
+   PASS tile-layout        1727 s
+   PASS tile-signoff-1120    631 s
+   PASS tile-signoff-1060    638 s
+   PASS top-layout         1697 s
+   PASS top-signoff-1120   1028 s
+   PASS top-signoff-1060   1292 s
+   PASS top-floorplan         2 s
+   PASS bumps                 0 s
+   PASS scan-shift          190 s
+   PASS reset-x               0 s
+   PASS flat-timing-1120    122 s
+   PASS flat-timing-1060    120 s
+   PASS check-clock          76 s
+   PASS handoff             348 s
+   signoff: 14 passed, 0 failed; runs/signoff.csv holds the figures of this run
 
-At 1.1 the array's skew was 33.0 ps and the insertion 375.7 ps.
+The sign-off command's own lines:
 
-Tile
-----
+.. code-block:: text
 
-The tile's database is byte-identical to the development build tile-Q
-(``spare_cells.rst``), and so are its figures.
+   SIGNOFF PASS dpa_tile_1120: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dpa_tile_1060: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mirid_dpa_1120: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS mirid_dpa_1060: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-.. list-table::
-   :header-rows: 1
+``signoff.csv`` in this commit is the file that those ``--record`` runs
+wrote. The commit that declares the release differs from 1755505 only in
+documents, run records, the top's routed picture and ``signoff.csv``, none
+of which the flow reads.
 
-   * - figure (sign-off command unless named)
-     - tile-N (1.1) at 893 ps
-     - tile-R at 893 ps
-     - tile-R at 943 ps
-   * - setup at SS
-     - +61.5 ps
-     - +67.8 ps (``u_recon`` lane select into a lane's operand register)
-     - +117.8 ps
-   * - hold at FF
-     - +5.84 ps
-     - +5.59 ps
-     - the same
-   * - utilization (own check)
-     - 60.2%
-     - 60.9% (spares 1.00% of the cell area)
-     - the same
-   * - spare reach (own check, limit 15 um)
-     - no spares
-     - 12.93 um
-     - the same
-   * - cell area, placed cells
-     - 3,365 um2, 20,837
-     - 3,408 um2, 21,207
-     - the same
-   * - IR drop (VSS)
-     - 0.52%
-     - 0.52%
-     - 0.49%
-   * - power at TT, workload
-     - 4.01 mW
-     - 4.02 mW
-     - 3.81 mW
-   * - SLVT share
-     - 16.2%
-     - 15.9%
-     - the same
+What changed from the candidate
+-------------------------------
+
+The candidate (tile-R, top-18, ``release_1_2_candidate.rst``) failed the
+top's floorplan check: repair buffer ``wire5016``, which the repair at global
+route put on a tile's scan-out net in the north margin, lay 32.43 um from
+the nearest cluster. The clock stage places the clusters over the logic
+that stands once the tree is built, and the routes of some nets between the
+tiles and the pin channels run around the tiles through the die's margins,
+where no logic stood then. The global-route stage now runs the cluster
+sweep once more after its repair (``flow/mirid_dpa/global_route.tcl``). Logic
+within 25 um of a placed cluster counts as covered, and a new cluster goes
+into a free row span wherever a cell lies beyond. No later stage adds cells
+at the top. In this build that added one cluster, right beside the buffer::
+
+  [INFO FLW-0966] Placed 21 spare clusters over the top's logic.
+  [INFO FLW-0968] Added spare cluster spare_c21 at (53.0, 408.9) um in 1 row(s).
+  [INFO FLW-0967] 21 spare clusters before the repair's cells were covered, 22 after; farthest cell hold4316 at 24.90 um.
+
+and the top's floorplan check::
+
+  spares: 22 clusters (22 full), 38.2 um2, 2.60% of the standard-cell area
+  spares: every logic cell within 24.90 um of a full cluster (hold4316 farthest), limit 30.0 um
+  check_top_floorplan: PASS
+
+The tile's flow is unchanged, and its hold-ECO database is byte-identical
+to tile-R's (sha256 03fad92230eda244). tile-S therefore has tile-R's
+figures, and the drill and both bad ECOs of ``metal_eco_drill.rst``, which
+ran on tile-R, hold for it.
 
 Top and DR-17
 -------------
 
 The ECO stage reported, on the top's own extraction::
 
-  [INFO FLW-0975] after the ECO, slow corner: setup 50.10 ps, hold 27.45 ps
-  [INFO FLW-0975] after the ECO, fast corner: setup 151.84 ps, hold 7.22 ps
+  [INFO FLW-0975] after the ECO, slow corner: setup 48.09 ps, hold 29.51 ps
+  [INFO FLW-0975] after the ECO, fast corner: setup 151.96 ps, hold 8.04 ps
   [INFO FLW-0976] 271 pins reconnected, 271 cells touched, 8 of them spares, 271 nets rerouted.
+  [INFO FLW-0979] Metal-only ECO stage took 434 s.
 
-The base's final report gave the same worst setup (+50.10 ps), so the ECO
-cost no setup. Sign-off's ``frozen`` check, against the base's
-``6_final.odb`` with ``base_layers``, ``placement``, ``clock_tree``,
-``pins``, ``pin_order`` and ``outline`` kept and no exception, counted 0
-cells added, removed, resized and moved and 272 nets rerouted, and passed.
-``equiv`` proved the ECO's netlist against the RTL without entries, and
-``rtl`` against the design's Verilog.
+Sign-off's ``frozen`` check, against the base's ``6_final.odb`` with
+``base_layers``, ``placement``, ``clock_tree``, ``pins``, ``pin_order`` and
+``outline`` kept and no exception, counted 0 cells added, removed, resized
+and moved and 275 nets rerouted, and passed. ``equiv`` proved the ECO's
+netlist against the RTL without entries.
 
 .. list-table::
    :header-rows: 1
 
    * - figure (sign-off command unless named)
      - top-15 (1.1) at 893 ps
-     - top-18 at 893 ps
-     - top-18 at 943 ps
+     - top-18 (candidate) at 893 ps
+     - top-19 at 893 ps
+     - top-19 at 943 ps
    * - verdict
      - SIGNOFF PASS, 29 passed
-     - SIGNOFF PASS, 30 passed (``frozen`` added)
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
      - SIGNOFF PASS, 30 passed
    * - setup at SS
      - +37.2 ps
      - +46.8 ps
-     - +96.8 ps
+     - +43.2 ps
+     - +93.2 ps
    * - hold at FF
      - +5.88 ps
      - +7.22 ps
+     - +7.17 ps
      - the same
-   * - array skew (``clock_report.tcl``)
-     - 39.8 ps at the clock stage of 1.1's build
-     - 66.2 ps (strip 377.4 to 407.1 ps)
+   * - nets rerouted by the ECO (``frozen``)
+     - none
+     - 272
+     - 275
+     - the same
+   * - flat setup at SS, flat hold at FF (``make flat-timing``)
+     - +37.2 ps, +5.8 ps
+     - +46.6 ps, +5.6 ps
+     - +43.3 ps, +5.6 ps
+     - +93.3 ps, +5.6 ps
+   * - insertion, array skew (``make check-clock``)
+     - 375.7 ps, 33.0 ps
+     - 400.7 ps, 51.3 ps
+     - 401.0 ps, 51.5 ps
      - the same
    * - IR drop (VSS)
+     - 1.48%
      - 1.48%
      - 1.48%
      - 1.44%
    * - power at TT, whole
      - 70.4 mW
      - 70.7 mW
+     - 70.7 mW
      - 68.0 mW
-   * - cells at synthesis
-     - 5,904
-     - 5,061 (the RTL without entries, ``files.synth``)
+   * - placed standard cells, their area
+     - not recorded here
+     - 9,523, 1,316 um2
+     - 9,536, 1,318 um2
      - the same
    * - spare clusters, share, reach (own check, limit 30 um)
      - none
      - 21, 2.49%, 32.43 um (fails)
+     - 22, 2.60%, 24.90 um
      - the same
 
-The strip's clock is later than at 1.1 again: the tree stage put its sinks
-at 391.6 ps against a target of 371.4 ps (``FLW-0975``), with no delay
-buffer to add, and we have not found the cause (``spare_cells.rst``). Skew
-and insertion stay inside the specification's 100 ps and 595 ps.
+The scan shift passed through all 41,049 flops in 14 chains, and
+``scan_en`` was timed flat to all 41,648 SE and test-enable pins (hold
++16.6 ps at FF from its port). The hand-off built and read back the views
+of both grades (``handoff-check: PASS``).
+
+The strip's clock is as late as in the candidate. The tree stage put the
+strip's sinks at 391.6 ps against a target of 371.4 ps (the tile pins at
+206.5 ps plus the tile's 164.9 ps), with no delay buffer to add, and the
+routed clock report reads the array from 341.0 to 407.4 ps (66.4 ps). The
+strip's own balancing pads every branch to its slowest, the middle band at
+393.9 ps, so the strip cannot come earlier than that branch. We have not
+found why that branch is slower than at 1.1. Skew and insertion stay inside
+the specification's 100 ps and 595 ps.
 
 Release bars
 ------------
 
-The release bars ran on the same build, with the ``runs/signoff.csv`` that
-its ``--record`` runs had just written, by the sign-off command's own lines
-as ``make release`` gives them (``scripts/signoff.sh release`` refused to
-start while the build's lock was held, so the four commands ran by hand, two
-threads for each tile run and four for each top run, in 35 minutes)::
+``make release`` ran on the same build, with the ``signoff.csv`` that its
+``--record`` runs had just written:
 
-  SIGNOFF PASS dpa_tile_1120: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-  SIGNOFF PASS dpa_tile_1060: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-  SIGNOFF PASS mirid_dpa_1120: 31 passed; not applicable: antenna, rebuilt, faults
-  SIGNOFF PASS mirid_dpa_1060: 31 passed; not applicable: antenna, rebuilt, faults
+.. code-block:: text
 
-They do not make the candidate a release, because the top's floorplan check
-fails (above) and the run was not one clean pass.
+   PASS tile-release-1060   1493 s
+   PASS tile-release-1120   1502 s
+   PASS top-release-1060   1579 s
+   PASS top-release-1120   1597 s
+   release: 4 passed, 0 failed
+
+   SIGNOFF PASS dpa_tile_1120: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dpa_tile_1060: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mirid_dpa_1120: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS mirid_dpa_1060: 31 passed; not applicable: antenna, rebuilt, faults
+
+The four runs went side by side and took 27 minutes.
 
 Not run
 -------
 
-The bad ECOs (``make metal-eco-drill-resized``, ``make
-metal-eco-drill-miswired``) ran on the development tile tile-P, not on
-tile-R (``metal_eco_drill.rst``). CI passed 12 of 12 on 64167ef; the commits
-after it change documents and records only.
+The bad ECOs were not run again on tile-S, whose database is tile-R's. The
+kit's DRC deck ran on the sign-off command's samples of 10 um windows only,
+as at 1.1.

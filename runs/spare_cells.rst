@@ -121,7 +121,7 @@ edge, and it is the 30 um reach that sets the count. top-17 was built from
 views of tile-P, whose layout differs from tile-Q only in the ties of the
 spare clock pins, so its sign-off runs failed LVS on the tile's GDS and are
 not counted. Its DR-17 ECO runs are in ``dr17_top_eco.rst`` and
-``release_1_2.rst``.
+``release_1_2_candidate.rst``.
 
 top-17's strip clock arrives later than release 1.1's: the tree stage put
 the strip's sinks 9 ps after their target (380.0 against 371.2 ps), and
@@ -130,3 +130,12 @@ The clusters are placed after the tree, so they are not its cause, and we
 have not found one. It made ``scan_en`` miss hold by 27 ps at SE pins of the
 result egress in shift mode, which the top's clock stage had left to that
 mode. The stage now repairs hold on ``scan_en``'s paths, as the tile's does.
+
+The clean build of the candidate (top-18) then failed the same check: a
+buffer that the repair at global route put on a tile's scan-out net in the
+north margin lay 32.43 um from the nearest cluster. The sweep now runs once
+more after that repair, in the global-route stage, and adds clusters only
+where a cell lies beyond 25 um of every placed one. A development run from
+top-18's clock-tree database and the release build top-19 both added one
+cluster beside the buffer, 22 in all (2.60%), with every cell within 24.90 um
+(``release_1_2.rst``).

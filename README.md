@@ -7,36 +7,31 @@ FP32, bit-exact against the reference model. Eight hardened tiles
 (`dpa_tile`, four lanes each) sit under the top (`mirid_dpa`) with five
 SRAMs, in ASAP7 at SS, 0.63 V, 100 C. It comes in two speed grades of
 `clk_core`, 1.12 GHz (893 ps) and 1.06 GHz (943 ps), from one layout.
-Work toward release 1.2 adds spare cells to both levels for metal-only
-ECOs, and makes DR-17 the first such ECO.
+Release 1.2 adds spare cells to both levels for metal-only ECOs, and
+makes DR-17 the first such ECO.
 
 <img src="runs/pictures/mirid_dpa_route.png" width="150" alt="mirid_dpa routed: eight tiles in two columns above the SRAM strip, the buses in the center channel">
 
-The picture is the routed top of run top-18, the release 1.2 candidate
-after its DR-17 ECO, from the flow's final report.
+The picture is the routed top of run top-19, release 1.2 after its DR-17
+ECO, from the flow's final report.
 
-## Release 1.2: candidate build, not declared
+## Release 1.2
 
-Release 1.1 (below) stays the current release. `make signoff` on a clean
-clone of commit 96c1daf built the release 1.2 candidate (tile-R, top-18):
-the tile and the top with their spare cells, and DR-17 as a metal-only ECO
-on the top's base layers. The sign-off command gave SIGNOFF PASS for
-`dpa_tile_1120`, `dpa_tile_1060` (27 passed each), `mirid_dpa_1120` and
-`mirid_dpa_1060` (30 passed each, `frozen` among them). Release 1.2 is not
-declared on it, for three reasons (`runs/release_1_2.rst`):
-
-- The top's floorplan check failed: a buffer that repair put on the north
-  edge after the clusters were placed lies 32.43 um from the nearest full
-  cluster, against the specification's 30 um. The top must be built again
-  with clusters that cover that edge.
-- The two tile sign-off steps stopped on files that an earlier, stopped run
-  had left in their folders. Run again by hand in the same clone with the
-  step's own command, both gave SIGNOFF PASS.
-- Flat timing and `make check-clock` at 96c1daf failed on the spare tie
-  cells' unloaded nets, a fault of the check that commit 64167ef mends.
-  With that script in the same clone, flat timing at both grades and
-  `make check-clock` passed: flat setup +46.6 ps at 893 ps, flat hold
-  +5.6 ps, insertion 400.7 ps, skew 51.3 ps over the array (1.1: 33.0 ps).
+Release 1.2 is tag `v1.2`, the commit that declares it here. `make signoff`
+on a clean clone of commit 1755505 built both levels from the sources to
+GDS, once, to the 1.12 GHz grade: the tile with its spare cells (tile-S),
+the top's base layers with their spare cells, and DR-17 as a metal-only ECO
+on them (top-19). It gave SIGNOFF PASS for `dpa_tile_1120`, `dpa_tile_1060`
+(27 passed each), `mirid_dpa_1120` and `mirid_dpa_1060` (30 passed each,
+`frozen` among them), and every one of the project's own checks and
+`make handoff` passed: 14 of 14 steps in 94 minutes. `make release` then
+passed on the same build: the release bars gave SIGNOFF PASS for all four, with 28 passed at the tile and 31 at the top. The release commit differs from
+1755505 only in documents, run records, the top's routed picture and
+`runs/signoff.csv` as that run recorded it, none of which the flow reads.
+`runs/release_1_2.rst` records the runs, and the figures below come from
+them. The candidate build before it (tile-R, top-18, on 96c1daf) missed
+the top's spare reach at one repair buffer; the top now adds clusters after
+the repair at global route (`runs/release_1_2_candidate.rst`).
 
 ### Spare cells and the metal-only ECO stage
 
@@ -47,9 +42,11 @@ XNOR2, an AO22 (the library has no MUX2), a scan flop, a clock gate and its
 own tie-high and tie-low cells, all LVT, in one row of 6.4 um or two of
 3.3 um. Each tile has 20 clusters on a grid over its logic, 1.0% of its
 standard-cell area, and every tile cell lies within 12.9 um of one
-(limit 15 um). The top has 21 clusters along its strip, center
-channel and north edge, 2.5% of its standard-cell area, and
-every top cell should lie within 30 um of one, which top-18 misses (below). The flow places them,
+(limit 15 um). The top has 22 clusters along its strip, center
+channel and north edge, 2.6% of its standard-cell area, and every top cell
+lies within 24.9 um of one (limit 30 um): 21 placed after the clock tree
+and one more that the global-route stage adds beside a repair buffer in the
+north margin. The flow places them,
 fixes them, ties their inputs, leaves their outputs open and keeps them out
 of scan, the clock tree, repair and the hold ECO (`flow/lib/spares.tcl`,
 `doc/specification.rst`, Spare cells). The hand-off lists every spare of a
@@ -65,7 +62,8 @@ with `[frozen]` against the start database, and prove the ECO's netlist
 against the resynthesised RTL with `equiv` (`doc/integration.rst`, Spare
 cells and metal-only ECOs). A drill at the tile (a third reset edge built
 from a spare flop, two inverters and a NAND2) and two bad ECOs, one refused
-by `frozen` and one by `equiv`, are in `runs/metal_eco_drill.rst`.
+by `frozen` and one by `equiv`, ran on the release tile and are in
+`runs/metal_eco_drill.rst`.
 
 ### DR-17, the first metal-only ECO
 
@@ -80,12 +78,15 @@ loads, every load of the 256 entry registers moves onto constant nets
 driven by spare inverters and buffers, and the second entry gate takes the
 first one's enable, which the proof shows never rises. The entries stay in
 place and on their scan chains. The ECO touched 271 cells (8
-of them spares) and rerouted 271 nets, and `frozen` counted 0 cells
-added, removed, resized or moved. DR-17 is closed in `doc/design_review.rst`.
+of them spares) and rerouted 271 nets by its own count (275 by
+`frozen`'s), and `frozen` counted 0 cells added, removed, resized or
+moved. DR-17 is closed in `doc/design_review.rst`.
 
 ### What changed from 1.1
 
-- Spare clusters, the metal-only ECO stage and DR-17, as above.
+- Spare clusters, the metal-only ECO stage and DR-17, as above. The top's
+  clusters are topped up after the repair at global route, the last step
+  that adds cells.
 - The tile's setup repair aims at 65 ps rather than 50 after the clock tree
   and after global route, and the hold ECO repairs setup again on its
   extraction to the same aim. The first tile with spares routed the
@@ -103,28 +104,38 @@ added, removed, resized or moved. DR-17 is closed in `doc/design_review.rst`.
   chains, the clock-tree sinks and the clocked registers, and check every
   cluster (members, placement, `dont_touch`, ties, reach).
 
-### Candidate figures
+### Targets
 
-Setup and the figures that follow the period are given for each grade;
-the rest are the same at both. 1.1's figures (tile-N, top-15, 893 ps) stand
-beside them. All come from the sign-off command unless named.
+Setup and the figures that follow the period are given for each grade; the
+layout figures are the same at both. 1.1's figures (tile-N, top-15, 893 ps)
+stand beside them. All come from the sign-off command unless named.
 
-| target | specification | candidate, 1.12 GHz (893 ps) | candidate, 1.06 GHz (943 ps) | 1.1 at 893 ps | run |
+| target | specification | 1.12 GHz (893 ps) | 1.06 GHz (943 ps) | 1.1 at 893 ps | run |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | `dpa_tile_1120` 27 passed, `mirid_dpa_1120` 30 passed | `dpa_tile_1060` 27 passed, `mirid_dpa_1060` 30 passed | 27 and 29 passed | tile-R, top-18 |
-| release bars (`--release`) | pass, nothing open | `dpa_tile_1120` 28 passed, `mirid_dpa_1120` 31 passed | `dpa_tile_1060` 28 passed, `mirid_dpa_1060` 31 passed | passed | tile-R, top-18 |
-| setup at SS | slack >= 0 | tile +67.8 ps, top +46.8 ps | tile +117.8 ps, top +96.8 ps | tile +61.5, top +37.2 ps | tile-R, top-18 |
-| hold at FF | slack >= 0 | tile +5.59 ps, top +7.22 ps | the same | tile +5.84, top +5.88 ps | tile-R, top-18 |
-| DR-17 ECO (`frozen`) | metal only | 0 cells added, removed, resized or moved; 272 nets rerouted | the same | none | top-18 |
-| spare reach | 15 um in a tile, 30 um at the top | tile 12.93 um; top 32.43 um (fails) | the same | no spares | tile-R, top-18 (own checks) |
-| spare share | about 1% to 2% | tile 1.00%, top 2.49% | the same | none | tile-R, top-18 (own checks) |
-| tile utilization | 58% (own check 55% to 61%) | 60.9% | the same | 60.2% | tile-R |
-| array skew | 100 ps | 66.2 ps (`clock_report.tcl`, strip 377.4 to 407.1 ps) | the same | 39.8 ps at 1.1's clock stage | top-18 |
-| static IR drop | 1% tile, 2% top | 0.52%, 1.48% | 0.49%, 1.44% | 0.52%, 1.48% | tile-R, top-18 |
-| power (TT, workload) | none | tile 4.02 mW, whole 70.7 mW | 3.81, 68.0 mW | 4.01, 70.4 mW | tile-R, top-18 |
-| cells at synthesis | tile about 24,000, top about 14,000 | tile 20,245, top 5,061 (RTL without entries) | the same | 20,245 and 5,904 | tile-R, top-18 |
-| outline | 5,840 and 70,500 um2 | 5,838.5 and 70,482 um2 | the same | the same | tile-R, top-18 |
-| scan shift | every chain | all 41,049 flops in 14 chains | the same | the same | top-18 (`make scan-shift`) |
+| sign-off | SIGNOFF PASS at both levels | `dpa_tile_1120` 27 passed, `mirid_dpa_1120` 30 passed | `dpa_tile_1060` 27 passed, `mirid_dpa_1060` 30 passed | 27 and 29 passed | tile-S, top-19 |
+| release bars (`--release`) | pass, nothing open | `dpa_tile_1120` 28 passed, `mirid_dpa_1120` 31 passed | `dpa_tile_1060` 28 passed, `mirid_dpa_1060` 31 passed | 28 and 30 passed | tile-S, top-19 |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at the grade's period | tile +67.8 ps, top +43.2 ps; flat over both levels +43.3 ps | tile +117.8 ps, top +93.2 ps; flat +93.3 ps | tile +61.5, top +37.2, flat +37.2 ps | tile-S, top-19 |
+| hold at FF, 8 ps uncertainty | slack >= 0 | tile +5.59 ps, top +7.17 ps; flat +5.6 ps | the same | tile +5.84, top +5.88, flat +5.8 ps | tile-S, top-19 |
+| `scan_en` at the 10 ns shift period | timed | all 41,648 SE and test-enable pins; setup +7,041.1 ps at SS, hold +16.6 ps at FF, flat | the same | 41,648 pins; +7,041.7 / +20.4 ps | top-19 (`make flat-timing`) |
+| result set at K = 256 | at most 406 cycles | 406 | 406 | 406 | bench `workload` |
+| clock insertion delay | 595 ps to any flop, 350 ps in a tile | 401.0 ps to any flop, 188.7 ps in a tile, 190.1 to 190.9 ps to the tile pins | the same layout | 375.7, 185.4, 190.3 ps | top-19 (`make check-clock`) |
+| clock skew | 100 ps over the array, 80 ps in a tile | 51.5 ps over the array, 29.2 ps in a tile, tile pins within 0.7 ps | the same layout | 33.0, 26.1, 0.3 ps | top-19 (`make check-clock`) |
+| clock-pin slew at TT | 60 ps (ASAP7) | tile 38.2 ps, top 35.8 ps | the same layout | 29.5, 44.5 ps | tile-S, top-19 |
+| SLVT share | at most 25% in each tile and the top | tile 15.9%, top 0.0% | the same layout | 16.2%, 0.0% | tile-S, top-19 (own checks) |
+| spare reach | 15 um in a tile, 30 um at the top | tile 12.93 um, top 24.90 um | the same layout | no spares | tile-S, top-19 (own checks) |
+| spare share | about 1% to 2% of the standard-cell area | tile 1.00% (20 clusters), top 2.60% (22 clusters) | the same layout | none | tile-S, top-19 (own checks) |
+| DR-17 ECO | metal only, `frozen` and `equiv` pass | 0 cells added, removed, resized or moved; 275 nets rerouted; 271 cells touched, 8 of them spares | the same | none | top-19 |
+| tile utilization | 58% (own check 55% to 61%) | 60.9% routed, after the hold ECO, spares counted | the same layout | 60.2% | tile-S |
+| outline | goals of 5,840 um2 (tile) and 70,500 um2 (top) | 5,838.5 um2 and 70,482 um2 | the same layout | the same | tile-S, top-19 |
+| channels between tiles | at most 12 um | 11.928 um center, 0.966 to 1.158 um in a column | the same layout | the same | top-19 (`make mirid_dpa-check`) |
+| routing layers | tile M1 to M6, top to M7, M8 and M9 power | as specified | the same layout | the same | tile-S, top-19 |
+| static IR drop | 1% in the tile, 2% at the top, at the grade's power | tile 0.52%, top 1.48% (VSS) | tile 0.49%, top 1.44% (VSS) | 0.52%, 1.48% | tile-S, top-19 |
+| DRC and LVS | clean | clean: the router's checker over the whole die, the kit's deck on the sign-off command's samples of 10 um windows as at 1.1, LVS over the whole die | the same layout | clean | tile-S, top-19 |
+| bin flops on their scripted sites | within 1.5 um after routing | all 3,712 at 0.000 um | the same layout | the same | tile-S |
+| S3 logic in the bit slices | bin adder in the bit-slice columns | 86.9%, 90.0%, 94.6% and 94.8% of each lane's synthesized S3 cells in its column; 93.2% of the bit cells within 1 um of their slice, the worst 6.08 um | the same layout | 86.8% to 95.0%; 93.8%, 5.26 um | tile-S (`check_floorplan.tcl`) |
+| scan chains | four a tile, ten at the top | 4 x 1,229 to 1,230 flops in the tile; 10 at the top, all 41,049 flops | the same layout | the same | top-19 (`make scan-shift`) |
+| cells | tile about 24,000, top about 14,000 (planned) | tile 20,245, top 5,061 (synthesis of the RTL without entries) | the same layout | 20,245 and 5,904 | tile-S, top-19 |
+| power (TT, workload) | none | tile 4.02 mW, top with its tiles 70.7 mW | tile 3.81 mW, top 68.0 mW | 4.01, 70.4 mW | tile-S, top-19 |
 
 ## Release 1.1
 
@@ -229,41 +240,42 @@ and skew over both levels, the top's channels and SLVT share, the bump list,
 the tile's floorplan, bit-slice, S3-placement and clock checks, and the
 egress equivalence proof. `signoff/pending` lists nothing.
 
-Closed in the 1.2 work, on the candidate build: spare clusters in both
-levels with their own checks and hand-off lists, the metal-only ECO stage
-with a drill at the tile on tile-R and two bad ECOs that `frozen` and
-`equiv` refuse (on a development tile), DR-17 proved (`make
-act-skid-proof`), removed in the RTL with a port-equivalence proof (`make
-act-skid-equiv`) and made as a metal-only ECO that signs off at both grades,
-and the tile mutants that the bench misses covered by tests or proofs.
+Closed at 1.2: spare clusters in both levels with their own checks and
+hand-off lists, every tile cell within 12.93 um and every top cell within
+24.90 um of a cluster; the metal-only ECO stage, with a drill at the tile
+and two bad ECOs, one refused by `frozen` and one by `equiv`, all on the
+release tile; DR-17 proved (`make act-skid-proof`), removed in the RTL with
+a port-equivalence proof (`make act-skid-equiv`) and made as a metal-only
+ECO that signs off at both grades with `frozen` and `equiv`; and the tile
+mutants that the bench misses covered by tests or proofs. Both levels sign
+off at both grades with the release bars, and every own check passes.
 `signoff/pending` lists nothing.
 
-Open for release 1.2:
+Open after 1.2:
 
-- The top's spare clusters miss the 30 um reach at one repair buffer on
-  the north edge (32.43 um), so the top must be built again, and then
-  `make signoff` and `make release` must pass on one clean clone of the
-  release commit.
-- The strip's clock arrives later than at 1.1 (array skew 66.2 ps against
-  39.8 ps, inside the 100 ps limit), and we have not found the cause.
-- The bad-ECO demonstrations have not been repeated on tile-R.
+- The strip's clock arrives later than at 1.1 (array skew 51.5 ps flat and
+  66.4 ps by the flow's clock report, against 33.0 and 39.8 ps, inside the
+  100 ps limit). The strip's slowest branch, in its middle band, reaches
+  393.9 ps on placement estimates, 20 ps after the tiles' flops, and the
+  tree can only add delay to the others. We have not found why that branch
+  is slower than at 1.1.
 - The metal-only ECO stage stops on a router error DRT-1231 and leaves the
   retry to the engineer; it has not met one.
 
-Open, and thin (as at 1.1, with the candidate's figures where they differ):
+Open, and thin (as at 1.1, with 1.2's figures where they differ):
 
 - The tile's setup at 893 ps was +61.5 ps at 1.1, 1.5 ps above the hold
-  ECO's 60 ps floor. The candidate's repair aims at 65 ps and the hold ECO
+  ECO's 60 ps floor. 1.2's repair aims at 65 ps and the hold ECO
   repairs setup on its extraction, which gave +67.8 ps, but the bounding
   path (the recon unit's `lane_select` into a lane's operand register) is
   unchanged and loses about 6 ps between global and detailed routing.
-- The tile's hold at FF (+5.84 ps) rests on its hold ECO. The ECO's router
+- The tile's hold at FF (+5.59 ps) rests on its hold ECO. The ECO's router
   once stopped with an error on an unchanged pin (tile-J in
   `runs/tile_bit_slices.rst`), whose cause we did not find. It did not recur.
-- The top's hold at FF (+5.88 ps) ends at an SRAM pin, whose timing views are
-  typical only, and at the weight stream's capture register: the stream
-  inputs keep +5.9 ps at FF, against +12.9 ps at 1.0. Flat hold (+5.8 ps) is
-  the tile's own.
+- The top's hold at FF (+7.17 ps) ends at the activation stream's pin
+  capture register (`s_axis_act_tdata[66]` into `u_act_skid/pin_data[66]`),
+  and flat hold (+5.6 ps) is the tile's own. The top's setup (+43.2 ps at
+  893 ps) ends at a result output port, `m_axis_res_tdata[6]`.
 - The IR figures are estimates. The drop analysis uses each tile's power
   from its own run and adds the specification's assumed SRAM power to the
   SRAMs' Liberty power, so the SRAMs count twice and the top's drop is
@@ -289,7 +301,7 @@ Open, and thin (as at 1.1, with the candidate's figures where they differ):
   (`signoff/mirid_dpa.toml`). The tile's utilization (60.9%) is 0.1 point
   inside its check.
 - A few percent of each lane's S3 cells lie just outside its column, and
-  29% to 68% of the buffers that repair adds on S3 paths do.
+  29% to 62% of the buffers that repair adds on S3 paths do (tile-S).
 - The tile mutants that the bench misses are listed in
   `runs/function.rst`. Three are caught by tests outside the bench and four
   are proved to change no tile port (`make mutant-proofs`,
@@ -301,9 +313,9 @@ Open, and thin (as at 1.1, with the candidate's figures where they differ):
 
 `make handoff` builds every view from the signed-off databases (the tile's
 hold-ECO database and the top's final one) into `build/handoff/`, and
-`make signoff` ends with it. The views of release 1.1 were built from
-a95be2a. From 1.2 on the top's views come from its DR-17 ECO variant, and
-each level's list of spare cells is among them. One
+`make signoff` ends with it. The views of release 1.2 were built from
+1755505 (tile-S, top-19). From 1.2 on the top's views come from its DR-17
+ECO variant, and each level's list of spare cells is among them. One
 layout serves both speed grades in `GRADES` (1120 and 1060). For each of
 `dpa_tile` and `mirid_dpa` the physical views keep plain names: the GDS, the
 LEF (the top's with its M9 supply pins and obstructions up to M9), the
@@ -341,7 +353,7 @@ them. `make handoff-check` reads every view back at every grade. Among other
 things it holds each functional SDC to its grade's clock period and each end
 of the top model's clock insertion at each grade, corner and edge to the
 sinks timed flat again, within 0.5 ps. For both grades `make handoff` took
-286 s on 4 threads in the clean build (tile-N, top-15; `runs/handoff_grades.rst`
+348 s on 4 threads in the clean build (tile-S, top-19; `runs/handoff_grades.rst`
 records its development). The chip team's
 notes are in `doc/integration.rst`.
 
@@ -360,8 +372,8 @@ grade. It ends with a line such as `12 passed, 0 failed`.
 `make signoff` builds both levels once from the sources to GDS at
 `GRADE=1120`, runs the sign-off command in full on each at both grades with
 `--record`, then the project's own checks (flat timing at each grade) and
-`make handoff`. From a clean clone it took 69 minutes on 15 cores (tile-N,
-top-15). It writes its summary to `build/signoff_logs/results` and leaves
+`make handoff`. From a clean clone it took 94 minutes on 15 cores (tile-S,
+top-19). It writes its summary to `build/signoff_logs/results` and leaves
 the figures in `runs/signoff.csv`, to be committed. `make release` then runs
 the sign-off command with `--release` at both levels and both grades on the
 same build (summary in `build/signoff_logs/release`). A stage or check that
