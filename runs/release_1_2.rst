@@ -180,6 +180,22 @@ Release bars
 
 The four runs went side by side and took 27 minutes.
 
+Release commit
+--------------
+
+``make signoff`` then ran again on a clean clone of the release commit
+itself (5ee9e16), on the same machine, followed by ``make release``. It
+passed 14 of 14 steps in 95 minutes, with CI running beside it for 20 of
+them, and gave the same four SIGNOFF PASS lines. The tile's hold-ECO database (sha256 03fad92230eda244) and the top's
+final database after the DR-17 ECO (sha256 cde2584d4f087bbb) are
+byte-identical to those of the build of 1755505. Its ``--record`` runs left
+``signoff.csv`` unchanged. The release bars passed 4 of 4 on that build::
+
+  SIGNOFF PASS dpa_tile_1120: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS dpa_tile_1060: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS mirid_dpa_1120: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS mirid_dpa_1060: 31 passed; not applicable: antenna, rebuilt, faults
+
 Not run
 -------
 

@@ -28,8 +28,11 @@ on them (top-19). It gave SIGNOFF PASS for `dpa_tile_1120`, `dpa_tile_1060`
 passed on the same build: the release bars gave SIGNOFF PASS for all four, with 28 passed at the tile and 31 at the top. The release commit differs from
 1755505 only in documents, run records, the top's routed picture and
 `runs/signoff.csv` as that run recorded it, none of which the flow reads.
-`runs/release_1_2.rst` records the runs, and the figures below come from
-them. The candidate build before it (tile-R, top-18, on 96c1daf) missed
+`make signoff` on a clean clone of the release commit itself (5ee9e16)
+gave the same four SIGNOFF PASS lines and 14 of 14 steps, byte-identical
+tile and top databases and an unchanged `runs/signoff.csv`, and `make
+release` passed on that build too. `runs/release_1_2.rst` records the runs,
+and the figures below come from them. The candidate build before it (tile-R, top-18, on 96c1daf) missed
 the top's spare reach at one repair buffer; the top now adds clusters after
 the repair at global route (`runs/release_1_2_candidate.rst`).
 
