@@ -46,21 +46,15 @@ foreach query $unmatched {
 }
 
 # Unconstrained endpoints
-# In shift mode OpenSTA stops the clock at every ICG whose SE is held at 1, so the gated registers
-# look unclocked here although sign-off times them; that mode is held to the other checks.
-# Spare flops have their clock pins tied off until an ECO uses one, so the search for registers
-# without a clock leaves them out.
-if {$::env(CHECK_MODE) eq "func"} {
-  set clean [check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -multiple_clock \
-               -loops -generated_clocks]
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {![string match spare_* [get_full_name $pin]] && ![llength [get_property $pin clocks]]} {
-      puts "unclocked register pin [get_full_name $pin]"
-      set clean 0
-    }
+# Both modes get the same checks. Spare flops have their clock pins tied off until an ECO uses
+# one, so the search for registers without a clock leaves them out.
+set clean [check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints -multiple_clock \
+             -loops -generated_clocks]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![string match spare_* [get_full_name $pin]] && ![llength [get_property $pin clocks]]} {
+    puts "unclocked register pin [get_full_name $pin]"
+    set clean 0
   }
-} else {
-  set clean [check_setup -verbose -no_input_delay -multiple_clock -loops -generated_clocks]
 }
 if {!$clean} {
   lappend failures "check_setup reports unconstrained or unclocked paths in $::env(CHECK_MODE) mode"
@@ -88,7 +82,9 @@ foreach macro $macros {
     lappend failures "macro $name is off the manufacturing grid"
   }
   foreach other $macros {
-    if {$other ne $macro && [$box overlaps [$other getBBox]] && [$macro getName] < [$other getName]} {
+    set near [$other getBBox]
+    if {$other ne $macro && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax]
+        && [$near yMin] < [$box yMax] && [$macro getName] < [$other getName]} {
       lappend failures "macro $name overlaps [$other getName]"
     }
   }
@@ -116,7 +112,8 @@ set supply_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     incr supply_nets
-    if {![check_power_grid -net [$net getName]]} {
+    # check_power_grid stops with PSM-0069 on a grid that is not connected, rather than returning 0.
+    if {[catch {check_power_grid -net [$net getName]} connected] || !$connected} {
       lappend failures "power grid of [$net getName] is not connected"
     }
   }

@@ -51,6 +51,7 @@ name=mutant-proofs;    step $name make --no-print-directory mutant-proofs
 name=lane-gate-equiv;  step $name make --no-print-directory lane-gate-equiv
 name=tile-flow;        step $name make --no-print-directory ci-flow
 name=top-early;        step $name make --no-print-directory ci-top-early
+name=top-flow;         step $name make --no-print-directory ci-top-flow
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

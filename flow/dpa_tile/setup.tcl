@@ -5,5 +5,5 @@ scan_swap_flops scan_en
 scan_connect_gates scan_en
 
 # The flow leaves scan_en free, so repair buffers its fan-out and fixes hold on the shift paths.
-# Sign-off holds it at 0 in func.sdc and at 1 in shift.sdc.
+# Sign-off holds it at 0 in func.sdc and leaves it free in shift.sdc.
 unset_case_analysis [get_ports scan_en]

@@ -8,7 +8,7 @@ TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/mirid_d
            WORK_HOME=$(TOP_WORK) TILE_VIEWS=$(abspath $(TILE_VIEWS))
 
 .PHONY: mirid_dpa-synth mirid_dpa-floorplan mirid_dpa-place mirid_dpa-cts mirid_dpa-route mirid_dpa-finish \
-        mirid_dpa-signoff mirid_dpa-bumps mirid_dpa-check ci-top-early
+        mirid_dpa-signoff mirid_dpa-bumps mirid_dpa-check ci-top-early ci-top-flow
 
 mirid_dpa-synth: $(TILE_VIEWS)/dpa_tile_ss.lib $(TILE_VIEWS)/dpa_tile_ff.lib
 	$(TOP_FLOW) synth
@@ -86,10 +86,25 @@ $(TILE_PLACED_VIEWS)/dpa_tile.lef: $(TILE_PLACED) constraints/dpa_tile/views.sdc
 	cp $(TILE_ABSTRACT_RESULTS)/dpa_tile_fast.lib $(@D)/dpa_tile_ff.lib
 	cp $(TILE_ABSTRACT_RESULTS)/dpa_tile.lef $@
 
+TOP_CI_WORK = $(CURDIR)/build/mirid_dpa/ci
+TOP_CI_FLOW = $(TOP_FLOW) WORK_HOME=$(TOP_CI_WORK) TILE_VIEWS=$(abspath $(TILE_PLACED_VIEWS))
 ci-top-early: $(TILE_PLACED_VIEWS)/dpa_tile.lef
-	$(TOP_FLOW) WORK_HOME=$(CURDIR)/build/mirid_dpa/ci TILE_VIEWS=$(abspath $(TILE_PLACED_VIEWS)) synth
+	$(TOP_CI_FLOW) synth
 	signoff run signoff/mirid_dpa.toml --early build/mirid_dpa/ci/results/asap7/mirid_dpa/base/1_2_yosys.v \
 	  --out build/mirid_dpa/early -D tile_views=$(TILE_PLACED_VIEWS)
+
+# The top through placement on the same views, its strip's chains stitched, and the flow check
+# in both modes (scripts/check_flow.tcl), as the tile gets in ci-flow
+TOP_CI_CHECK = $(TOP_CI_FLOW) run CHECK_ODB=3_place.odb RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl
+ci-top-flow: $(TILE_PLACED_VIEWS)/dpa_tile.lef
+	$(TOP_CI_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/mirid_dpa/outline.tcl OUTLINE_FILE=$(TOP_CI_WORK)/outline.mk.new \
+	  RUN_LOG_NAME_STEM=outline
+	@if ! cmp -s $(TOP_CI_WORK)/outline.mk.new $(TOP_CI_WORK)/outline.mk; then \
+	  mv $(TOP_CI_WORK)/outline.mk.new $(TOP_CI_WORK)/outline.mk; $(TOP_CI_FLOW) clean_floorplan; \
+	else rm $(TOP_CI_WORK)/outline.mk.new; fi
+	$(TOP_CI_FLOW) place
+	$(TOP_CI_CHECK) RUN_LOG_NAME_STEM=check_flow_func CHECK_MODE=func CHECK_SDC=$(CURDIR)/constraints/mirid_dpa/func.sdc
+	$(TOP_CI_CHECK) RUN_LOG_NAME_STEM=check_flow_shift CHECK_MODE=shift CHECK_SDC=$(CURDIR)/constraints/mirid_dpa/shift.sdc
 
 # Any other stage or target of the flow, for example mirid_dpa-clean_place
 mirid_dpa-%:
