@@ -542,3 +542,6 @@ Records:
   release 1.2 by cause, and why the strip's clock came late
 - ``release_1_3.rst``: tile-V and top-22, the clean build of release 1.3,
   with tile-U and top-20 to top-21 before it
+- ``flow_check_shift.rst``: CI's flow check with the same checks in both
+  modes and at both levels, on a bad ``shift.sdc`` and on a bad top
+  placement (checks, not runs of the table)

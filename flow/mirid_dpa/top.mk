@@ -8,7 +8,8 @@ TOP_FLOW = $(ORFS) NUM_CORES=$(TOP_THREADS) DESIGN_CONFIG=$(CURDIR)/flow/mirid_d
            WORK_HOME=$(TOP_WORK) TILE_VIEWS=$(abspath $(TILE_VIEWS))
 
 .PHONY: mirid_dpa-synth mirid_dpa-floorplan mirid_dpa-place mirid_dpa-cts mirid_dpa-route mirid_dpa-finish \
-        mirid_dpa-signoff mirid_dpa-bumps mirid_dpa-check ci-top-early ci-top-flow
+        mirid_dpa-signoff mirid_dpa-bumps mirid_dpa-check ci-top-early ci-top-flow \
+        flow-check-bad-sdc
 
 mirid_dpa-synth: $(TILE_VIEWS)/dpa_tile_ss.lib $(TILE_VIEWS)/dpa_tile_ff.lib
 	$(TOP_FLOW) synth
@@ -105,6 +106,25 @@ ci-top-flow: $(TILE_PLACED_VIEWS)/dpa_tile.lef
 	$(TOP_CI_FLOW) place
 	$(TOP_CI_CHECK) RUN_LOG_NAME_STEM=check_flow_func CHECK_MODE=func CHECK_SDC=$(CURDIR)/constraints/mirid_dpa/func.sdc
 	$(TOP_CI_CHECK) RUN_LOG_NAME_STEM=check_flow_shift CHECK_MODE=shift CHECK_SDC=$(CURDIR)/constraints/mirid_dpa/shift.sdc
+
+# The flow check on a bad input: each level's shift.sdc without the scan_out[*] output delays,
+# on the databases that ci-flow and ci-top-flow placed. Each check must fail on the scan outputs.
+BAD_SDC = build/flow_check_bad
+flow-check-bad-sdc:
+	mkdir -p $(BAD_SDC)
+	grep -v 'scan_out' constraints/dpa_tile/shift.sdc > $(BAD_SDC)/dpa_tile_shift.sdc
+	grep -v 'scan_out' constraints/mirid_dpa/shift.sdc > $(BAD_SDC)/mirid_dpa_shift.sdc
+	! $(TILE_CHECK) RUN_SCRIPT=$(CURDIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_bad_sdc \
+	  CHECK_MODE=shift CHECK_SDC=$(CURDIR)/$(BAD_SDC)/dpa_tile_shift.sdc > $(BAD_SDC)/dpa_tile.log 2>&1
+	! $(TOP_CI_CHECK) RUN_LOG_NAME_STEM=check_flow_bad_sdc CHECK_MODE=shift \
+	  CHECK_SDC=$(CURDIR)/$(BAD_SDC)/mirid_dpa_shift.sdc > $(BAD_SDC)/mirid_dpa.log 2>&1
+	@for level in dpa_tile mirid_dpa; do \
+	  grep -q '^FAIL check_setup reports unconstrained or unclocked paths in shift mode' $(BAD_SDC)/$$level.log \
+	    && grep -A1 '^Warning: There are [0-9]* unconstrained endpoints' $(BAD_SDC)/$$level.log | grep -q 'scan_out' \
+	    || { echo "flow-check-bad-sdc: FAIL, $$level's check did not fail on the scan outputs"; exit 1; }; \
+	  grep -E '^Warning: There are|^FAIL' $(BAD_SDC)/$$level.log | sed "s/^/$$level: /"; \
+	done
+	@echo "flow-check-bad-sdc: PASS, both checks failed on the scan outputs"
 
 # Any other stage or target of the flow, for example mirid_dpa-clean_place
 mirid_dpa-%:

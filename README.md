@@ -103,7 +103,7 @@ cells need the port contract's input budgets changed.
   activation skid's entries (`ACT_SKID_ENTRIES` = 0), its hand-off comes
   from the base, and its sign-off configuration has no `[frozen]` table.
   Release 1.2's ECO script is kept as `tests/metal_eco/dr17_release_1_2.tcl`
-  (`make dr17-replay`).
+  (`make dr17-replay`), outside the build and CI; it runs at commit 1755505.
 - **The top's clock tree.** A clock gate whose leaves spread wider than one
   leaf's span drives one buffer at their centre. At 1.2 DR-17's netlist
   change had moved 15 of the weight feeder's bus registers 50 um north, and
@@ -579,9 +579,11 @@ checks at both levels, the `LANES` = 3 bench, the four-state reset check,
 the egress equivalence proof, the activation skid proof and the top's
 equivalence with release 1.1, the tile mutant tests and proofs, the lane
 clock gates' port equivalence with release 1.2's tile, the tile through
-global placement with the project's floorplan and constraint checks, and the
-sign-off command's early run at both levels, all at the 1.12 GHz grade. It
-ends with a line such as `13 passed, 0 failed`.
+global placement with the project's floorplan and constraint checks, the
+sign-off command's early run at both levels, and the top placed on the
+placed tile's views with the same constraint check, all at the 1.12 GHz
+grade. The constraint check (`scripts/check_flow.tcl`) runs in `func` and
+`shift` alike. It ends with a line such as `14 passed, 0 failed`.
 
 `make signoff` builds both levels once from the sources to GDS at
 `GRADE=1120`, runs the sign-off command in full on each at both grades with
@@ -613,7 +615,7 @@ Main targets:
 | `make dpa_tile-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-finish` | the tile by stage, each from the database the stage before it saved |
 | `make dpa_tile-eco` | the hold ECO on the routed tile, as the flow variant `eco` |
 | `make eco-stage-test` | the hold ECO on three planted hold misses (about 21 minutes) |
-| `make dr17-replay DR17_BASE=DIR` | release 1.2's DR-17 metal-only ECO, replayed on a release 1.2 top's base results |
+| `make dr17-replay DR17_BASE=DIR` | release 1.2's DR-17 metal-only ECO, replayed on a release 1.2 top's base results; the script runs at commit 1755505 (release 1.2), where `make signoff` applied it as `flow/mirid_dpa/eco_dr17.tcl`, and neither the build nor CI runs it now |
 | `make dpa_tile-metal-eco TILE_METAL_ECO=NAME TILE_METAL_ECO_CHANGE=SCRIPT` | a metal-only ECO on the signed-off tile |
 | `make metal-eco-drill`, `-signoff`, `-resized`, `-miswired` | the tile drill and the two bad ECOs (`runs/metal_eco_drill.rst`) |
 | `make metal-eco-drill-top`, `-top-signoff` | the top drill, judged at both grades with `frozen`, `equiv` and `timing` |
@@ -625,7 +627,8 @@ Main targets:
 | `make dpa_tile-views`, `make dpa_tile-signoff` | the tile's LEF and Liberty views at SS, TT and FF; its sign-off |
 | `make mirid_dpa-synth`, `-floorplan`, `-place`, `-cts`, `-route`, `-finish`, `-signoff` | the top by stage, and its sign-off |
 | `make mirid_dpa-check`, `make mirid_dpa-bumps` | the top's channels and SLVT share; the bump list against the floorplan |
-| `make ci-flow`, `make ci-top-early` | the flow's part of CI |
+| `make ci-flow`, `make ci-top-early`, `make ci-top-flow` | the flow's part of CI |
+| `make flow-check-bad-sdc` | the constraint check on each level's `shift.sdc` without the `scan_out[*]` output delays, on CI's placements: both must fail (`runs/flow_check_shift.rst`) |
 
 Build products go to `build/`, which may be a link to a larger disk.
 
