@@ -223,10 +223,9 @@ study found and that a proof closed for release 1.2 (DR-17).
        every SE pin and test enable are checked at every corner. The tile's
        timing views are written with ``scan_en`` free, so the top sees its
        setup and hold at each tile pin, and ``func`` still holds it at 0.
-       The tile flow cuts only the setup of ``scan_en``, since repair works
-       at 943 ps, where the pin never switches, and hold does not depend on
-       the period. The top flow cuts both, because the strip's late clock
-       leaves its SE pins tens of ps of hold.
+       Both flows cut only the setup of ``scan_en``'s paths, since repair
+       works at the functional period, where the pin never switches, and
+       hold does not depend on the period.
      - the sign-off command's timing in ``shift`` at both levels, and
        ``make flat-timing`` in ``shift``, which fails unless every SE pin and
        test enable is timed from ``scan_en``

@@ -759,9 +759,10 @@ skid's ``count`` register read a count of 0, every load of the 256 entry
 registers moved onto constant nets driven by spare inverters and buffers,
 and the second entry clock gate took the first gate's enable, which the
 skid proof shows never rises. Its figures are in ``runs/release_1_2.rst``,
-and its change script is kept as ``tests/metal_eco/dr17_release_1_2.tcl``:
-``make dr17-replay DR17_BASE=DIR`` runs it again on a release 1.2 top's base
-results.
+and its change script is kept as ``tests/metal_eco/dr17_release_1_2.tcl``,
+outside the build and CI. It runs at commit 1755505 (release 1.2), where
+``make signoff`` applied it, and ``make dr17-replay DR17_BASE=DIR`` runs it
+on a release 1.2 top's base results.
 
 From release 1.3 the top's base layers are built from the RTL without the
 entries (``ACT_SKID_ENTRIES`` = 0), so the hand-off comes from the top's

@@ -188,11 +188,16 @@ still ends after its K terms, and the next beat starts the next set or group.
 The activation input does not accept a set until the set's K is known. That
 is never before the first data beat of the set's first weight group has been
 taken on ``s_axis_wgt`` and decoded, which takes a few cycles and needs a free
-weight buffer. ``s_axis_wgt`` takes at most one data beat every second cycle,
-since the weight SRAM writes one 64-bit word a cycle. Configuration beats can
-be taken on consecutive cycles. Activations and weights may otherwise arrive in any
-interleaving. Each set must be followed by its G groups; the stream order
-alone pairs them.
+weight buffer. ``s_axis_wgt`` holds at most three beats that the weight
+filler has not yet written, in its pin register and a two-entry skid buffer.
+The filler takes them in stream order. It writes one 64-bit SRAM word an edge,
+the first no earlier than the edge after the one that took its beat, and
+spends a cycle on each configuration beat. The input therefore sustains one
+two-term data beat every second cycle. Configuration beats can be taken on
+consecutive cycles. Apart from this the streams are independent. The n-th
+activation set pairs with the n-th run of G groups on ``s_axis_wgt`` by stream
+order alone. A source must offer each stream without waiting for beats of the
+other to be taken.
 
 Results
 -------
@@ -221,7 +226,12 @@ With every stream valid and ready, a result set at K terms takes exactly
 K + 150 cycles, so 406 cycles at K = 256. A new dot product starts 151
 cycles after the previous one read its last term, or later if it has to wait
 until both input buffers hold a full set and group and the result buffer has
-room for one more set. The first dot product after a reset needs no idle
+room for one more set. A buffer is full from the edge that writes its last
+word. The activation filler writes each beat at the edge after the one that
+takes it. With ``m_axis_res_tready`` at 1, a pass that need not wait for the
+previous one or for result room has the first beat of its result set taken
+110 + K cycles (90 + K at ``LANES`` = 3) after the later of the two edges that
+fill its buffers. The first dot product after a reset needs no idle
 gap and starts as soon as its buffers are full. The
 result buffer holds eight sets. When ``m_axis_res_tready`` stays low, the
 result buffer fills, the array stops, and then both input ``tready`` signals
@@ -284,8 +294,10 @@ to 1, and clears the tiles' bins.
      - a beat offered then is taken and counts normally
 
 A beat taken at edge e + 1 or earlier is discarded by the reset, like every
-other beat taken before it. Outputs keep no value from before a reset: the
-first result after a reset comes from data sent after it. After a scan shift,
+other beat taken before it. No result from before a reset is offered after
+it: the first result beat after a reset comes from data sent after it.
+``m_axis_res_tdata`` and ``m_axis_res_tlast`` are free while
+``m_axis_res_tvalid`` is 0. After a scan shift,
 functional use must start with a reset.
 
 Tile ports

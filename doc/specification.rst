@@ -664,7 +664,7 @@ ps outside in ``shift``, a fifth of the period. The flow repairs timing at 943
 ps, where ``scan_en`` never switches. The tile's clock stage cuts only the
 setup of paths from ``scan_en``, and repair still keeps the SE pins above the
 hold margin, since hold does not depend on the period. The top's clock stage
-cuts those paths entirely and leaves them to ``shift``.
+does the same.
 
 Spare cells
 -----------
