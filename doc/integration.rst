@@ -429,11 +429,12 @@ Scan
 ----
 
 Every flop is a scan flop, and every clock gate takes ``scan_en`` on its
-test enable, so all 41,049 flops shift. Each tile has four chains from its
-south edge to its north edge, and the top joins the four tiles of a column
-chain by chain. The strip's own flops form two more chains.
+test enable, so all 40,791 flops shift: 4,919 in each tile and 1,439 in the
+strip. Each tile has four chains from its south edge to its north edge, of
+1,229, 1,230, 1,230 and 1,230 flops, and the top joins the four tiles of a
+column chain by chain. The strip's own flops form two more chains.
 
-.. list-table:: Chains (top-15, ``make scan-shift`` on the final netlists)
+.. list-table:: Chains (top-23, ``make scan-shift`` on the final netlists)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bit
@@ -458,17 +459,17 @@ chain by chain. The strip's own flops form two more chains.
      - true
    * - 8
      - the strip's flops, west half
-     - 848
-     - true
+     - 719
+     - inverted
    * - 9
      - the strip's flops, east half
-     - 849
-     - inverted
+     - 720
+     - true
 
 ASAP7 scan flops have only an inverted output, and each flop's scan input
 takes the previous flop's inverted output. The shifted data therefore changes
 polarity at every flop, and a chain with an odd number of flops returns its
-input inverted. Of the ten, only chain 9 does. The scan patterns must allow
+input inverted. Of the ten, only chain 8 does. The scan patterns must allow
 for the polarity of each flop.
 
 In shift mode ``clk_core`` runs at 10 ns (100 MHz) with ``scan_en`` at 1.
@@ -478,13 +479,13 @@ Capture runs with ``scan_en`` at 0 under the functional constraints.
 The functional mode holds ``scan_en`` at 0. The shift mode leaves it free
 with the same 2,000 ps outside as the chains, so its tree to the scan enables
 and clock-gate test enables of the tiles and the top is timed at the 10 ns
-period. ``make flat-timing`` times all 41,648 of those pins from
+period. ``make flat-timing`` times all 41,452 of those pins from
 ``scan_en``. The test program may therefore change ``scan_en`` from the mean
 clock arrival at the top's registers up to 2,000 ps after it, in a cycle of
 the 10 ns shift clock. A change within a cycle at the functional period is
 not timed.
 
-.. list-table:: ``scan_en`` in shift mode (top-15, both grades)
+.. list-table:: ``scan_en`` in shift mode (top-23, the same at both grades)
    :header-rows: 1
 
    * - check
@@ -492,24 +493,27 @@ not timed.
      - pins in the tiles, ``make flat-timing``
      - worst of the mode, sign-off command
    * - setup, SS
-     - +7,041.7 ps
-     - +7,097.8 ps
-     - +7,041.7 ps, ``scan_en`` to a scan enable in ``u_wgt_ingress``
+     - +6,984.9 ps
+     - +7,024.0 ps
+     - +6,984.9 ps, ``scan_en`` to a scan enable in ``u_wgt_ingress``
    * - setup, FF
-     - +7,414.8 ps
-     - +7,414.8 ps
-     - +7,439.5 ps, ``scan_en`` to the ``scan_en`` pin of ``u_tile_e3``
+     - +7,369.0 ps
+     - +7,369.0 ps
+     - +7,401.1 ps, ``scan_en`` to the ``scan_en`` pin of ``u_tile_e3``
    * - hold, SS
-     - +64.5 ps
-     - +197.5 ps
-     - +29.9 ps, a scan hop in the strip, not on ``scan_en``
+     - +79.7 ps
+     - +309.2 ps
+     - +17.8 ps, a functional path in ``u_act_feeder``, not on ``scan_en``
    * - hold, FF
      - +20.4 ps
-     - +107.1 ps
-     - +5.88 ps, the SRAM write data as in func, not on ``scan_en``
+     - +167.2 ps
+     - +7.5 ps, a scan hop from ``u_wgt_feeder`` into ``u_act_feeder``, not on ``scan_en``
 
-The sign-off command times each tile through its view, so its setup at FF
-ends at the tile's pin.
+top-23 is a rebuild of release 1.3 from the same sources (``make signoff``
+on a clean clone of 4175d77, ``runs/release_1_3_rebuild.rst``): the sign-off
+command recorded the same figures for it as for top-22, at both levels and
+both grades. The sign-off command times each tile through its view, so its
+setup at FF ends at the tile's pin.
 
 Power
 -----

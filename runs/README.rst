@@ -37,7 +37,10 @@ signoff`` on a clean clone of e589658, whose tile failed its utilization
 check. top-20 and top-21 are development tops built with tile-U's views and
 judged by the sign-off command with ``--only timing``. tile-V and top-22 come
 from ``make signoff`` on a clean clone of 61e4213, release 1.3, whose figures
-at both grades ``signoff.csv`` now holds.
+at both grades ``signoff.csv`` now holds. tile-W and top-23 come from ``make
+signoff`` on a clean clone of 4175d77, which rebuilt release 1.3 from the
+same flow inputs; the sign-off command recorded a ``signoff.csv``
+byte-identical to tile-V's and top-22's.
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +275,16 @@ at both grades ``signoff.csv`` now holds.
      - 0
      - 3,401
      - 21,422
+   * - tile-W
+     - ``dpa_tile``
+     - sign-off at 893 ps (clean clone of 4175d77, release 1.3 rebuilt; the same record as tile-V)
+     - +68.9
+     - 0
+     - +3.61
+     - 0
+     - 0
+     - 3,401
+     - 21,422
    * - top-1
      - ``mirid_dpa``
      - placement
@@ -492,6 +505,16 @@ at both grades ``signoff.csv`` now holds.
      - 0
      - 1,216
      - 9,262
+   * - top-23
+     - ``mirid_dpa``
+     - sign-off at 893 ps (clean clone of 4175d77, release 1.3 rebuilt; the same record as top-22)
+     - +19.4
+     - 0
+     - +7.47
+     - 0
+     - 0
+     - 1,216
+     - 9,262
 
 Tile cells include 1,674 taps at placement; sign-off runs count placed
 cells without taps and fill. Top cells are standard cells without the
@@ -542,6 +565,8 @@ Records:
   release 1.2 by cause, and why the strip's clock came late
 - ``release_1_3.rst``: tile-V and top-22, the clean build of release 1.3,
   with tile-U and top-20 to top-21 before it
+- ``release_1_3_rebuild.rst``: tile-W and top-23, release 1.3 rebuilt, with
+  its scan chains and ``scan_en`` timing
 - ``flow_check_shift.rst``: CI's flow check with the same checks in both
   modes and at both levels, on a bad ``shift.sdc`` and on a bad top
   placement (checks, not runs of the table)

@@ -16,6 +16,31 @@ activation skid's entries (DR-17 folded into the base).
 The picture is the routed top of run top-22, release 1.3, from the flow's
 final report.
 
+## Since release 1.3
+
+The layout and its sign-off are release 1.3's: `make signoff` on a clean
+clone of commit 4175d77 rebuilt them (tile-W, top-23), passed 14 of 14
+steps, and recorded a `runs/signoff.csv` byte-identical to release 1.3's,
+so every figure below stands for the present commit as well
+(`runs/release_1_3_rebuild.rst`). What changed since 1.3:
+
+- CI's constraint check (`scripts/check_flow.tcl`) runs the same checks in
+  `shift` as in `func`, unconstrained endpoints, outputs without a delay
+  and unclocked registers included, and runs at the top too, on the top
+  placed on the placed tile's views (`make ci-top-flow`). Both levels'
+  present constraints pass it; a `shift.sdc` without the `scan_out[*]`
+  output delays fails it at both levels (`make flow-check-bad-sdc`,
+  `runs/flow_check_shift.rst`). CI now has 14 steps and took 45 minutes on
+  a clean clone of 4175d77, run at the lowest priority beside that rebuild;
+  its placement of the top adds about 9 minutes to it.
+- The interface specification states the weight input's three held beats
+  and rate, when a buffer counts as full and the latency from the later
+  fill to the first result beat, the result port after a reset and how the
+  streams pair. The integration notes' scan section gives release 1.3's
+  chains, from the rebuild's `make scan-shift`: chain 8 has 719 flops and
+  returns its input inverted, chain 9 has 720, and 41,452 pins take
+  `scan_en`.
+
 ## Release 1.3
 
 Release 1.3 is tag `v1.3`, the commit that declares it here. `make signoff`
@@ -434,6 +459,10 @@ after DRT-1231 with two provoked tests, and the tile drill and both bad ECOs
 on the 1.3 tile. Both levels sign off at both grades with
 the release bars, and every own check passes. `signoff/pending` lists
 nothing.
+
+Closed since 1.3: CI's constraint check runs in full in `shift` and at both
+levels, and was seen to fail on a `shift.sdc` without the scan outputs'
+delays. Nothing below changed with it.
 
 Open after 1.3:
 
