@@ -30,9 +30,11 @@ so every figure below stands for the present commit as well
   placed on the placed tile's views (`make ci-top-flow`). Both levels'
   present constraints pass it; a `shift.sdc` without the `scan_out[*]`
   output delays fails it at both levels (`make flow-check-bad-sdc`,
-  `runs/flow_check_shift.rst`). CI now has 14 steps and took 45 minutes on
-  a clean clone of 4175d77, run at the lowest priority beside that rebuild;
-  its placement of the top adds about 9 minutes to it.
+  `runs/flow_check_shift.rst`). CI now has 14 steps. On a clean clone of
+  663d189 with an empty HOME it passed all 14 in 43.5 minutes, 797 s of
+  them in the top's placement and check, on a machine whose flow stages ran
+  about twice as long as the one that built release 1.3. That is over the
+  20 minutes that CI aims at, and inside its limit.
 - The interface specification states the weight input's three held beats
   and rate, when a buffer counts as full and the latency from the later
   fill to the first result beat, the result port after a reset and how the
